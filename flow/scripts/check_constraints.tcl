@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] views.tcl]
-read_stage 3_place.odb
+read_stage 3_5_scan.odb
 set mode $::env(MODE)
 
 read_constraints constraints/$mode.sdc

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] views.tcl]
-read_stage [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "3_place.odb"}]
+set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "3_5_scan.odb"}]
+read_stage $check_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -39,7 +40,7 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "BLOCK"} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
     set cell_area [expr {$cell_area + $area}]
     if {[string match sg13g2_df* [$master getName]] || [string match sg13g2_sdf* [$master getName]]} {
       incr flops
@@ -55,8 +56,14 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 result "core is square" [expr {abs($core_width - $core_height) < 4.0}] \
   [format "%.2f x %.2f um" $core_width $core_height]
-result "utilization 52% +- 2" [expr {abs($utilization - 52.0) <= 2.0}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+if {[string match 6_* [file tail $check_db]]} {
+  # the tree, scan buffers and timing repair add up to a fifth to the placed area
+  result "final utilization at most 62%" [expr {$utilization <= 62.0}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, fill and diodes left out)" $utilization $cell_area $macro_area]
+} else {
+  result "utilization 52% +- 2" [expr {abs($utilization - 52.0) <= 2.0}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+}
 
 # macros
 set slot_columns {0 {110.0 895.0} 1 {2165.0 2950.0}}
@@ -228,6 +235,97 @@ result "clk at the south centre" [expr {abs($clk_x - $die_middle) <= 250.0}] [fo
 # scan
 result "full scan" [expr {$flops > 0 && [llength $plain_flops] == 0}] \
   "$flops flops, [llength $plain_flops] without scan[expr {[llength $plain_flops] ? ": [lrange $plain_flops 0 4]" : ""}]"
+
+# chains
+# each chain is traced from its sample pad through SCD pins to an output mux, across any buffers and delay cells that repair added
+proc through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate|dlyb)} $master] && ![string match u_* [$inst getName]]} {
+      lappend found {*}[through_buffers [[$inst getFirstOutput] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc scan_enable_loads {net} {
+  set found {}
+  foreach iterm [through_buffers $net] {
+    lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return $found
+}
+
+set scan_enable_net [[[$block findInst u_core.u_clk_rst.u_scan_enable] findITerm X] getNet]
+set enabled [dict create]
+foreach pin [scan_enable_loads $scan_enable_net] {
+  dict set enabled $pin 1
+}
+set chained [dict create]
+set chain_lengths {}
+set chain_clocks {}
+set chain_faults {}
+foreach bus {smp_i smp_q} {
+  for {set bit 0} {$bit < 10} {incr bit} {
+    set net [[[$block findInst u_pad_${bus}_$bit] findITerm p2c] getNet]
+    set length 0
+    set last ""
+    set clock_root ""
+    while 1 {
+      set next ""
+      set tail ""
+      foreach iterm [through_buffers $net] {
+        set pin [[$iterm getMTerm] getName]
+        set name [[$iterm getInst] getName]
+        if {$pin eq "SCD"} {
+          set next [$iterm getInst]
+        } elseif {$pin eq "A1" && [string match u_core.u_scan_out_mux_* $name]} {
+          set tail $name
+        }
+      }
+      if {$next eq "" || $tail ne ""} {
+        break
+      }
+      incr length
+      set last [$next getName]
+      dict incr chained $last
+      if {![dict exists $enabled $last/SCE]} {
+        lappend chain_faults "$last/SCE not on the scan enable"
+      }
+      set net [[$next findITerm Q] getNet]
+    }
+    if {$tail eq "" || $length == 0} {
+      lappend chain_faults "${bus}\[$bit\] reaches no output mux"
+    }
+    if {[string match {*_sync.stage*} $last]} {
+      lappend chain_faults "${bus}\[$bit\] ends on the synchronizer stage $last"
+    }
+    lappend chain_lengths $length
+  }
+}
+set tied 0
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {$sce eq "NULL" || [$sce getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$sce getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+    incr tied
+  }
+}
+set repeated [llength [lmap {name count} $chained {expr {$count > 1 ? $name : [continue]}}]]
+result "twenty scan chains" [expr {[llength $chain_faults] == 0 && $repeated == 0}] \
+  "lengths $chain_lengths, $repeated flops in two chains[expr {[llength $chain_faults] ? ", [lrange $chain_faults 0 3]" : ""}]"
+result "every flop chained or tied" [expr {[dict size $chained] + $tied == $flops}] \
+  "[dict size $chained] chained, $tied with scan pins tied (TAP), $flops flops"
 
 # routing layers
 set tech [ord::get_db_tech]

@@ -10,13 +10,21 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(FLOW_PATH)/logs REPORTS_DIR=$(FLOW_PATH)/reports
 RTL_FILES = $(shell $(PYTHON_EXE) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON) 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc)
+# the forwarded clock's flow exception applies from the clock tree on
+PLACE_SDC_FILES = $(filter-out constraints/flow_clocked.sdc,$(SDC_FILES))
 VIEW_SCRIPT = flow/scripts/views.tcl
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-constraints images clean-flow FORCE
+.PHONY: synth floorplan place scan cts grt route eco final views check-clock project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
+scan: $(FLOW_DIR)/3_5_scan.odb
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
+final: $(FLOW_DIR)/6_final.odb
 
 # content stamps
 # a stamp is rewritten only when the hashes of its files change, so a touched but unchanged file redoes no stage
@@ -32,7 +40,22 @@ $(FLOW_DIR)/stamps/synth.sha: $(DESIGN_JSON) $(RTL_FILES) flow/config.mk FORCE
 $(FLOW_DIR)/stamps/%.sha: flow/scripts/%.tcl $(VIEW_SCRIPT) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/place.sha: flow/scripts/place.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/place.sha: flow/scripts/place.tcl $(VIEW_SCRIPT) $(PLACE_SDC_FILES) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/stamps/clock_tree.sha: flow/scripts/clock_tree.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/stamps/global_route.sha: flow/scripts/global_route.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/stamps/detail_route.sha: flow/scripts/detail_route.tcl $(VIEW_SCRIPT) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/stamps/eco.sha: flow/scripts/eco.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/stamps/final.sha: flow/scripts/final.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
 	$(stamp)
 
 # sram views
@@ -68,17 +91,68 @@ $(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_3_scan.odb $(FLOW_DIR)/stamps/power_grid.
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_4_pdn.odb $(FLOW_DIR)/stamps/place.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place.tcl RUN_LOG_NAME_STEM=3_place
 
+$(FLOW_DIR)/3_5_scan.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/stamps/scan_stitch.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_stitch.tcl RUN_LOG_NAME_STEM=3_5_scan
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_5_scan.odb $(FLOW_DIR)/stamps/clock_tree.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=4_cts
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/stamps/global_route.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/stamps/detail_route.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+
+# timing repair on the routed database, with extracted parasitics
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/eco.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/final.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=6_final
+
+# gds
+# the stock merge streams the final DEF with the kit's cell, SRAM and pad layouts, and the project's script adds the seal ring and fill
+ORFS_RESULTS = $(FLOW_PATH)/orfs/results/ihp-sg13g2/camborne_demod/base
+$(FLOW_DIR)/6_1_merged.gds: $(FLOW_DIR)/6_final.odb
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_1_merged.gds $@
+
+# hand-off views
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the functional SDC
+HANDOFF_CORNERS = slow typ fast
+views: $(addprefix $(FLOW_DIR)/handoff/camborne_demod_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
+
+$(FLOW_DIR)/handoff/camborne_demod_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/scripts/handoff.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff.tcl RUN_LOG_NAME_STEM=handoff_$* HANDOFF_CORNER=$*
+
 # checks
-check-floorplan: $(FLOW_DIR)/3_place.odb
+check-floorplan: $(FLOW_DIR)/3_5_scan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-final: $(FLOW_DIR)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final CHECK_DB=6_final.odb
 
 MODES = func mbist shift capture
 check-constraints: $(addprefix check-constraints-,$(MODES))
 
-check-constraints-%: $(FLOW_DIR)/3_place.odb
+check-constraints-%: $(FLOW_DIR)/3_5_scan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_$* MODE=$*
 
-ci-flow: place check-floorplan check-constraints
+# project checks on the final layout
+check-clock: $(FLOW_DIR)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/clock_insertion.tcl RUN_LOG_NAME_STEM=check_clock CHECK_DB=6_final.odb CHECK_SPEF=6_final.spef
+
+PROJECT_CHECKS = check-floorplan-final check-clock
+project-checks: $(PROJECT_CHECKS)
+
+# sign-off
+# the command runs first, and the project's own checks run whatever its verdict
+signoff: $(FLOW_DIR)/6_final.gds
+	signoff run signoff/camborne_demod.toml; status=$$?; \
+	$(MAKE) -k project-checks NUM_CORES=$(NUM_CORES) || status=1; \
+	exit $$status
+
+ci-flow: scan check-floorplan check-constraints
 
 images: $(FLOW_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_PATH) openroad -no_init -exit flow/scripts/save_images.tcl

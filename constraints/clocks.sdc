@@ -24,6 +24,11 @@ create_clock -name tck -period 100.0 [get_ports tck]
 # forwarded llr clock
 create_generated_clock -name llr_clk -source [get_ports clk] -divide_by 1 [get_ports llr_clk]
 
+# clocks are propagated once the flow has built the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 set_clock_uncertainty -setup 0.35 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

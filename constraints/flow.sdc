@@ -10,4 +10,10 @@ set_false_path -hold -through $test_controls
 
 source constraints/ports.sdc
 source constraints/data_ports.sdc
+
+# scan tails
+# With the scan enable free, the sample clock's chain reaches llr_data through its output mux. That path exists only while shifting, so the flow bounds it as the shift mode does.
+set_max_delay -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks llr_clk] 20.0
+# the tester strobes the chain outputs late in the shift period, so hold does not apply
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks llr_clk]
 source constraints/ocv.sdc

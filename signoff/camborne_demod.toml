@@ -52,3 +52,19 @@ to_ns = "power_to_ns"
 [[timing.port]]
 name = ["llr_valid", "llr_last", "llr_data*", "llr_clk", "spi_miso", "tdo"]
 load_ff = 5000.0
+
+# scan chains are stitched after placement, so the functional comparison holds the scan enable low
+[[inserted]]
+hold = { "u_core.u_clk_rst.u_scan_enable/X" = 0 }
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the scan enable cell drives every chain flop's SCE and the clock gates' test enable"
+
+# output pads drive the board's 5 pF, above the Liberty limit of the pad pin, inside its tables
+[[timing.macro_pin]]
+name = ["u_pad_llr_*/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
+reason = "the board loads every output pad with 5 pF, which the pad's timing tables cover but its max_capacitance of the pad pin does not"
+
+# the SRAM views state the A_DOUT load limit as 6.4e-14 in a file whose capacitance unit is pF
+[[timing.macro_pin]]
+name = ["*.u_macro/A_DOUT*"]
+reason = "the kit's SRAM Liberty gives A_DOUT a load limit of 6.4e-14 pF, a unit slip for 64 fF that no driven net meets; each A_DOUT drives one wrapper register beside the macro"

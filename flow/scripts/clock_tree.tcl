@@ -1,0 +1,168 @@
+source [file join [file dirname [info script]] views.tcl]
+read_stage 3_5_scan.odb
+set block [ord::get_db_block]
+set reports [file join $::env(FLOW_DIR) reports]
+read_constraints constraints/flow.sdc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# clock wires
+# the trunk and branches are routed on Metal4 and Metal5, so the tree is sized with their resistance
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_wire_rc -signal -layers {Metal2 Metal3}
+
+# buffers left on the clock roots by placement repair
+# the tree builder skips a root net that already has a buffer, so these go first
+foreach port {clk smp_clk tck} {
+  set root [[[$block findInst u_pad_$port] findITerm p2c] getNet]
+  set stray {}
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match u_* [$inst getName]]} {
+      lappend stray [$inst getName]
+    }
+  }
+  if {[llength $stray] > 0} {
+    remove_buffers {*}$stray
+  }
+  puts "cts: [llength $stray] buffers removed from the $port root"
+}
+
+# forwarded clock
+# The llr_clk pad buffer is taken off the root while the tree is built, so that it is not left on the long root wire. It is hung on the tree afterwards.
+set llr_clk_buffer [$block findInst u_core.u_llr_tx.u_llr_clk_buf]
+set clk_root [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+[$llr_clk_buffer findITerm A] disconnect
+
+# tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most. A buf_16 every 300 um keeps the slew sharp at the fewest stages, and each stage costs about 0.12 ns at the slow corner.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 300 \
+  -repair_clock_nets
+
+# trunks
+# The tree builder roots each tree at its sinks' centre, up to 1.5 mm from the clock pad, and leaves the pad to drive that wire. A buf_16 is placed at the pad, and repeaters at most 400 um apart on the wire from it to each tree root.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc build_trunk {port spacing} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set pad [$block findInst u_pad_$port]
+  lassign [centre_of $pad] x y
+  set x0 [expr {max([$core xMin] + 5 * $dbu, min([$core xMax] - 10 * $dbu, $x))}]
+  set y0 [expr {max([$core yMin] + 5 * $dbu, min([$core yMax] - 10 * $dbu, $y))}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[[$pad findITerm p2c] getNet] getName]] \
+    -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] -buffer_name ${port}_pad_buffer
+  set pad_buffer ""
+  foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pad_buffer [$iterm getInst]
+    }
+  }
+  set count 0
+  foreach iterm [[[$pad_buffer getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [centre_of [$iterm getInst]] x1 y1
+    set repeaters [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) / $spacing)}]
+    set load $iterm
+    for {set index $repeaters} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($repeaters + 1)}]
+      set x [expr {($x0 + $fraction * ($x1 - $x0)) / double($dbu)}]
+      set y [expr {($y0 + $fraction * ($y1 - $y0)) / double($dbu)}]
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list $x $y] -buffer_name ${port}_trunk
+      set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+      incr count
+    }
+  }
+  puts "cts: $port pad buffer and $count trunk repeaters"
+}
+
+build_trunk clk 400
+build_trunk smp_clk 400
+build_trunk tck 400
+estimate_parasitics -placement
+
+# forwarded clock
+# The llr_clk pad buffer is tapped five levels above the leaf that clocks the LLR output registers, and a buf_16 drives the pad from the boundary-scan gate. The data pads each get three delay cells, so the data change after llr_clk at the pins at both corners. Hold at these pins is judged one corner at a time in sign-off.
+set output_register [$block findInst {u_core.u_llr_tx.llr_valid$_DFF_PN0_}]
+if {$output_register eq "NULL"} {
+  error "cts: no llr_valid output register"
+}
+set tap [[$output_register findITerm CLK] getNet]
+for {set level 0} {$level < 5} {incr level} {
+  set driver [[$tap getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    break
+  }
+  set tap [[$driver findITerm A] getNet]
+}
+[$llr_clk_buffer findITerm A] connect $tap
+puts "cts: llr_clk buffer tapped $level levels up, on [$tap getName]"
+
+set clock_pad_net [[[$block findInst u_pad_llr_clk] findITerm c2p] getNet]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$clock_pad_net getName]] -load_pins [get_pins u_pad_llr_clk/c2p] -buffer_name llr_clk_pad_driver
+
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pad_llr_(data_\d+|valid|last)$} [$inst getName]]} {
+    continue
+  }
+  for {set index 0} {$index < 3} {incr index} {
+    set pin [get_pins [$inst getName]/c2p]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name [$inst getName]_delay
+    lappend delay_cells [[[[$inst findITerm c2p] getNet] getFirstOutput] getInst]
+  }
+}
+foreach cell $delay_cells {
+  $cell setDoNotTouch 1
+}
+puts "cts: [llength $delay_cells] delay cells on the LLR pads"
+detailed_placement
+
+# constraints after the tree
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+read_constraints constraints/flow_clocked.sdc
+estimate_parasitics -placement
+report_clock_skew -corner slow > [file join $reports 4_cts_skew_before_repair.rpt]
+report_checks -corner slow -path_delay max -format end -group_path_count 5 > [file join $reports 4_cts_setup_before_repair.rpt]
+report_checks -corner fast -path_delay min -format end -group_path_count 5 > [file join $reports 4_cts_hold_before_repair.rpt]
+puts [format "cts: before repair, slow corner WNS %.3f ns, fast corner hold %.3f ns" \
+  [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+# timing repair at both corners
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+report_clock_skew -corner slow > [file join $reports 4_cts_skew.rpt]
+report_checks -corner slow -path_delay max -format end -group_path_count 10 > [file join $reports 4_cts_setup_summary.rpt]
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > [file join $reports 4_cts_setup.rpt]
+report_checks -corner fast -path_delay min -format end -group_path_count 10 > [file join $reports 4_cts_hold_summary.rpt]
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > [file join $reports 4_cts_hold.rpt]
+puts [format "cts: slow corner WNS %.3f ns, TNS %.3f ns, fast corner hold %.3f ns, TNS %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+report_design_area
+
+write_stage 4_cts.odb

@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] views.tcl]
+read_stage 5_3_eco.odb
+set reports [file join $::env(FLOW_DIR) reports]
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+read_constraints constraints/flow_clocked.sdc
+global_connect
+write_stage 6_final.odb
+
+# views for the merge and the hand-off
+set results $::env(RESULTS_DIR)
+file mkdir $results
+write_def [file join $results 6_final.def]
+write_verilog [file join $::env(FLOW_DIR) 6_final.v]
+write_verilog [file join $::env(FLOW_DIR) 6_final_physical.v] -include_pwr_gnd
+
+# extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $::env(FLOW_DIR) 6_final.spef]
+read_spef -corner slow [file join $::env(FLOW_DIR) 6_final.spef]
+read_spef -corner fast [file join $::env(FLOW_DIR) 6_final.spef]
+report_checks -corner slow -path_delay max -format end -group_path_count 10 > [file join $reports 6_final_setup_summary.rpt]
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > [file join $reports 6_final_setup.rpt]
+report_checks -corner fast -path_delay min -format end -group_path_count 10 > [file join $reports 6_final_hold_summary.rpt]
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > [file join $reports 6_final_hold.rpt]
+report_clock_skew -corner slow > [file join $reports 6_final_skew.rpt]
+puts [format "final: slow corner WNS %.3f ns, TNS %.3f ns, fast corner hold %.3f ns, TNS %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+report_design_area

@@ -14,7 +14,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 PLACE_SDC_FILES = $(filter-out constraints/flow_clocked.sdc,$(SDC_FILES))
 VIEW_SCRIPT = flow/scripts/views.tcl
 
-.PHONY: synth floorplan place scan cts grt route eco final views check-clock project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
+.PHONY: synth floorplan place scan cts grt route eco final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -142,7 +142,16 @@ check-constraints-%: $(FLOW_DIR)/3_5_scan.odb
 check-clock: $(FLOW_DIR)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/clock_insertion.tcl RUN_LOG_NAME_STEM=check_clock CHECK_DB=6_final.odb CHECK_SPEF=6_final.spef
 
-PROJECT_CHECKS = check-floorplan-final check-clock
+# the chain list is written by the scan stage, whose order the later stages keep
+$(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/3_5_scan.odb ;
+
+check-scan: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/scan_chains.txt
+	$(PYTHON_EXE) tools/scan_shift.py $^ --work build/scan/final --jobs 2
+
+check-xprop: $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) tools/reset_xcheck.py --netlist $< --work build/scan/xprop
+
+PROJECT_CHECKS = check-floorplan-final check-clock check-scan check-xprop
 project-checks: $(PROJECT_CHECKS)
 
 # sign-off

@@ -14,7 +14,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 PLACE_SDC_FILES = $(filter-out constraints/flow_clocked.sdc,$(SDC_FILES))
 VIEW_SCRIPT = flow/scripts/views.tcl
 
-.PHONY: synth floorplan place scan cts grt route eco final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
+.PHONY: synth floorplan place scan cts report-llr-port grt route eco final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -96,6 +96,11 @@ $(FLOW_DIR)/3_5_scan.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/stamps/scan_stitch
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_5_scan.odb $(FLOW_DIR)/stamps/clock_tree.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=4_cts
+
+# the LLR port one corner at a time, after the tree and on the final layout
+report-llr-port: $(FLOW_DIR)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/llr_port.tcl RUN_LOG_NAME_STEM=llr_port_slow PORT_CORNER=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/llr_port.tcl RUN_LOG_NAME_STEM=llr_port_fast PORT_CORNER=fast
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/stamps/global_route.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt

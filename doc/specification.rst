@@ -327,14 +327,24 @@ Mode           Clocks (ns)                     Case analysis
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the centre of the south edge and drives a planned trunk up
-the centre of the core. The trunk has taps at the mouths of the four SRAM pin
-channels, at the lanes, and at the west and east strips. ``smp_clk`` enters at
-the west end of the south edge and drives only the west strip. For both
-clocks the insertion delay from the pad to any register is at most 3.5 ns at
-the slow corner and the skew at most 0.6 ns, because the line card's capture
-windows assume these figures. Straps or spread buffers added at hot spots
-must keep within them.
+``clk`` enters at the centre of the south edge and ``smp_clk`` at the west end,
+which drives only the west strip. For both clocks the insertion delay from the
+pad to any register is at most 3.5 ns at the slow corner and the skew at most
+0.6 ns, because the line card's capture windows assume these figures. Straps
+or spread buffers added at hot spots must keep within them.
+
+The tree is built by OpenROAD's tree builder from ``sg13g2_buf_16`` stages at
+most 300 um apart, with leaf clusters of at most eight sinks (the kit's fanout
+limit) within 100 um. Each stage costs about 0.12 ns at the slow corner, so
+wider spacing takes fewer stages. The builder roots each tree at the centre
+of its sinks, up to 1.5 mm from the pad, so the clock stage places a
+``sg13g2_buf_16`` beside each clock pad and repeaters at most 400 um apart on
+the trunk from it to each root. Buffers that placement repair left on a clock
+root are removed first, because the builder skips a root that already has
+one. The clock stage's own script (``flow/scripts/clock_tree.tcl``) holds
+these settings. A project script (``tools/clock_insertion.tcl``) measures the
+insertion delay and skew of every register clock pin at the slow corner on
+the final layout, with its extracted parasitics.
 
 Each SRAM's clock pin is tapped about 0.7 ns ahead of the registers that feed
 and capture it. ``A_CLK`` and ``A_BIST_CLK`` of a macro come from the same
@@ -361,11 +371,21 @@ little.
 LLR forwarded clock
 ~~~~~~~~~~~~~~~~~~~
 
-The data at the LLR pins must change a planned offset after ``llr_clk`` rises,
-about 1.5 ns at the fast corner. The offset is made by tapping ``llr_clk``
-earlier from the tree or by delay cells between the output registers and the
-pads. With matched paths the receiver's 0 ns hold fails by about 0.5 ns at both
-corners. The port's timing is derived in the integration notes (LLR port
+The data at the LLR pins must change after ``llr_clk`` rises, because the
+receiver's hold is 0 ns. With matched paths the hold fails by about 0.5 ns at
+both corners. Three measures set the offset:
+
+* the ``llr_clk`` pad buffer in ``llr_tx`` is tapped five levels of the tree
+  above the leaf that clocks the LLR output registers,
+* a ``sg13g2_buf_16`` drives the ``llr_clk`` pad from the boundary-scan gate,
+  so the pad sees a sharp edge,
+* each of the 34 data, ``llr_valid`` and ``llr_last`` pads gets three
+  ``sg13g2_dlygate4sd3_1`` delay cells in front of it.
+
+With both corners loaded in one session, OpenSTA gives the generated clock
+the slow corner's latency, so the flow's repair is kept off these pins and
+``flow/scripts/llr_port.tcl`` times them one corner at a time, as sign-off
+does. The port's timing is derived in the integration notes (LLR port
 timing).
 
 Resets

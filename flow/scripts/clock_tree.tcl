@@ -94,7 +94,6 @@ proc build_trunk {port spacing} {
 build_trunk clk 400
 build_trunk smp_clk 400
 build_trunk tck 400
-estimate_parasitics -placement
 
 # forwarded clock
 # The llr_clk pad buffer is tapped five levels above the leaf that clocks the LLR output registers, and a buf_16 drives the pad from the boundary-scan gate. The data pads each get three delay cells, so the data change after llr_clk at the pins at both corners. Hold at these pins is judged one corner at a time in sign-off.

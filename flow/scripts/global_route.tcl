@@ -8,9 +8,10 @@ read_constraints constraints/flow.sdc
 read_constraints constraints/flow_clocked.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Placement ran with 0.65, 0.5 and 0.15, which left local overflow that fifty rounds did not clear. The routed demand is under 13% on every layer, so the router gets more of each.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # pad input diodes
 # The pad abstracts carry no antenna data, so the router cannot see the gate behind each output pad's c2p and c2p_en pins. A diode is placed in the core at the end of each such net.

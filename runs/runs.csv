@@ -3,3 +3,5 @@ place-1,place,-1.089,-10.093,-0.208,,,812652,55454,place-1.rst
 place-2,place (checks failed),,,,,,,56239,place-2.rst
 place-3,place,-4.810,-90.778,-0.174,,,827278,56239,place-3.rst
 place-4,place,0.205,0.000,-0.175,,,807628,55207,place-3.rst
+cts-1,clock tree,1.582,0.000,0.051,,,886794,,cts-1.rst
+grt-1,global route,0.074,0.000,0.021,0,,897830,,cts-1.rst

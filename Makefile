@@ -14,7 +14,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 PLACE_SDC_FILES = $(filter-out constraints/flow_clocked.sdc,$(SDC_FILES))
 VIEW_SCRIPT = flow/scripts/views.tcl
 
-.PHONY: synth floorplan place scan cts report-llr-port grt route eco final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
+.PHONY: synth floorplan place scan cts report-llr-port check-tm2 test-tm2 grt route eco final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -122,6 +122,10 @@ $(FLOW_DIR)/6_1_merged.gds: $(FLOW_DIR)/6_final.odb
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_1_merged.gds $@
 
+# seal ring and fill
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_1_merged.gds flow/scripts/finish_gds.sh flow/scripts/finish_gds.py
+	PYTHON_EXE=$(PYTHON_EXE) flow/scripts/finish_gds.sh $< $@ $(FLOW_DIR)/gds
+
 # hand-off views
 # GDS, LEF, Liberty at each corner, netlist, SPEF and the functional SDC
 HANDOFF_CORNERS = slow typ fast
@@ -156,7 +160,13 @@ check-scan: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/scan_chains.txt
 check-xprop: $(FLOW_DIR)/6_final.odb
 	$(PYTHON_EXE) tools/reset_xcheck.py --netlist $< --work build/scan/xprop
 
-PROJECT_CHECKS = check-floorplan-final check-clock check-scan check-xprop
+check-tm2: $(FLOW_DIR)/6_final.gds
+	$(PYTHON_EXE) tools/tm2_spacing.py $<
+
+test-tm2:
+	PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/tm2_cases.sh $(FLOW_DIR)/tm2_cases
+
+PROJECT_CHECKS = check-floorplan-final check-clock check-scan check-xprop check-tm2
 project-checks: $(PROJECT_CHECKS)
 
 # sign-off

@@ -14,7 +14,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 PLACE_SDC_FILES = $(filter-out constraints/flow_clocked.sdc,$(SDC_FILES))
 VIEW_SCRIPT = flow/scripts/views.tcl
 
-.PHONY: synth floorplan place scan cts report-llr-port check-tm2 test-tm2 grt route eco final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
+.PHONY: synth floorplan place scan cts report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -166,7 +166,11 @@ check-tm2: $(FLOW_DIR)/6_final.gds
 test-tm2:
 	PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/tm2_cases.sh $(FLOW_DIR)/tm2_cases
 
-PROJECT_CHECKS = check-floorplan-final check-clock check-scan check-xprop check-tm2
+# virus-to-workload core power ratio on the final netlist, with its parasitics
+check-power-ratio: $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) tools/power_ratio.py --odb $(FLOW_DIR)/6_final.odb --spef $(FLOW_DIR)/6_final.spef --work build/power/final
+
+PROJECT_CHECKS = check-floorplan-final check-clock check-scan check-xprop check-tm2 check-power-ratio
 project-checks: $(PROJECT_CHECKS)
 
 # sign-off

@@ -52,7 +52,7 @@ $(FLOW_DIR)/stamps/global_route.sha: flow/scripts/global_route.tcl $(VIEW_SCRIPT
 $(FLOW_DIR)/stamps/detail_route.sha: flow/scripts/detail_route.tcl $(VIEW_SCRIPT) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/eco.sha: flow/scripts/eco.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/eco.sha: flow/scripts/eco.tcl flow/scripts/extract.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/stamps/final.sha: flow/scripts/final.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
@@ -110,6 +110,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/stamps/detail_rou
 
 # timing repair on the routed database, with extracted parasitics
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/eco.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=5_2_extract EXTRACT_DB=5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/final.sha

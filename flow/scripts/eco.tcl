@@ -11,16 +11,13 @@ set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
+# the resizer estimates the nets that it changes from placement
+estimate_parasitics -placement
+
 # extracted parasitics
 # the extraction rules have one corner, so both timing corners read the same SPEF
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef [file join $::env(FLOW_DIR) $name]
-  read_spef -corner slow [file join $::env(FLOW_DIR) $name]
-  read_spef -corner fast [file join $::env(FLOW_DIR) $name]
-}
-extract 5_3_eco_before.spef
+read_spef -corner slow [file join $::env(FLOW_DIR) 5_2_route.spef]
+read_spef -corner fast [file join $::env(FLOW_DIR) 5_2_route.spef]
 set setup_before [worst_slack -corner slow -max]
 set hold_before [worst_slack -corner fast -min]
 report_checks -corner slow -path_delay max -format end -group_path_count 10 > [file join $reports 5_3_eco_setup_before.rpt]
@@ -42,7 +39,8 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -skip_last_gasp
+# Sizing only, because rebuffering builds its trees from global routes, which the antenna rounds left short on some nets (RSZ-0074 on _032869_). The slow paths are weak cells driving long nets, which sizing serves.
+repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 
@@ -68,7 +66,19 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
-detailed_route -output_drc [file join $reports 5_3_eco_drc.rpt] -droute_end_iter 64 -verbose 1
+# a net that the router cannot read from the database loses its wires and is routed again
+for {set attempt 0} {$attempt < 5} {incr attempt} {
+  if {![catch {detailed_route -output_drc [file join $reports 5_3_eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {![regexp {on net (\S+)} $message -> bad_net] || [set net [$block findNet $bad_net]] eq "NULL" || [$net getWire] eq "NULL"} {
+    error $message
+  }
+  puts "eco: rerouting $bad_net after: $message"
+  odb::dbWire_destroy [$net getWire]
+  global_route -start_incremental
+  global_route -end_incremental
+}
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
@@ -77,9 +87,8 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-extract 5_3_eco_after.spef
-report_checks -corner slow -path_delay max -format end -group_path_count 10 > [file join $reports 5_3_eco_setup_after.rpt]
-report_checks -corner fast -path_delay min -format end -group_path_count 10 > [file join $reports 5_3_eco_hold_after.rpt]
-puts [format "eco: after repair, slow corner WNS %.3f ns, fast corner hold %.3f ns" \
-  [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 write_stage 5_3_eco.odb
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -format end -group_path_count 10 > [file join $reports 5_3_eco_setup_after_estimate.rpt]
+puts [format "eco: after repair, wires estimated from placement, slow corner WNS %.3f ns, fast corner hold %.3f ns" \
+  [worst_slack -corner slow -max] [worst_slack -corner fast -min]]

@@ -4,6 +4,46 @@ set reports [file join $::env(FLOW_DIR) reports]
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 read_constraints constraints/flow_clocked.sdc
+
+# long runs of fill cells
+# Fill cells carry little Activ or GatPoly, and device fill may not overlap a cell, so rows left mostly empty would keep both layers under their density floors. Runs of fill cells longer than 10 um are taken out, and the GDS stage tiles those gaps with device fill. Shorter runs stay, so that wells and implants between close cells stay joined.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lassign [$inst getLocation] x y
+    dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+  }
+}
+set removed 0
+set removed_width 0
+dict for {y cells} $rows {
+  set run {}
+  set run_end -1
+  foreach cell [concat [lsort -integer -index 0 $cells] [list {-1 -1 {}}]] {
+    lassign $cell x0 x1 inst
+    if {$x0 == $run_end} {
+      lappend run $inst
+      set run_end $x1
+      continue
+    }
+    if {[llength $run] > 0} {
+      set width [expr {$run_end - [lindex [[lindex $run 0] getLocation] 0]}]
+      if {$width > 10 * $dbu} {
+        foreach filler $run {
+          odb::dbInst_destroy $filler
+        }
+        incr removed [llength $run]
+        incr removed_width $width
+      }
+    }
+    set run [list $inst]
+    set run_end $x1
+  }
+}
+puts [format "final: %d fill cells in runs over 10 um taken out, %.0f um of rows" $removed [expr {double($removed_width) / $dbu}]]
+
 global_connect
 write_stage 6_final.odb
 

@@ -53,9 +53,9 @@ to_ns = "power_to_ns"
 name = ["llr_valid", "llr_last", "llr_data*", "llr_clk", "spi_miso", "tdo"]
 load_ff = 5000.0
 
-# scan chains are stitched after placement, so the functional comparison holds the scan enable low
+# scan chains are stitched after placement, so the functional comparison holds the scan enable low through the test_mode input of its cell
 [[inserted]]
-hold = { "u_core.u_clk_rst.u_scan_enable/X" = 0 }
+hold = { "u_core.u_clk_rst.u_scan_enable/A" = 0 }
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the scan enable cell drives every chain flop's SCE and the clock gates' test enable"
 

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] views.tcl]
 read_stage 5_2_route.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports [file join $::env(FLOW_DIR) reports]
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
@@ -36,11 +37,59 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# clock fanout
+# The tree builder gave the roots of the SRAM output registers' gated clocks sixteen loads, over the kit's limit of 8. Each half of such a net gets a buffer of its own.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set half [expr {[llength $loads] / 2}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins [lrange $loads 0 [expr {$half - 1}]] -buffer_name [$inst getName]_split
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins [lrange $loads $half end] -buffer_name [$inst getName]_split
+  incr split
+}
+puts "eco: $split clock nets split"
+
+# slow clock edges
+# A leaf that reaches its registers over a long wire, as at the LLR output registers in the east strip, gives them edges over the 150 ps that sign-off allows at the typical corner. Those registers get a buf_16 at their centre.
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > 0.25} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend slow_sinks $net $pin
+  }
+}
+dict for {net pins} $slow_sinks {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net] -load_pins $pins \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name clock_local
+}
+puts "eco: [dict size $slow_sinks] clock leaves with slow edges get a local buffer"
+
 # repair
+# The resizer estimates the nets that it changes from placement and keeps the extracted parasitics of the rest. Global routing is not in incremental mode while it works, because its rebuffering then builds trees from guides that the antenna rounds left short (RSZ-0074).
 remove_fillers
-global_route -start_incremental
-# Sizing only, because rebuffering builds its trees from global routes, which the antenna rounds left short on some nets (RSZ-0074 on _032869_). The slow paths are weak cells driving long nets, which sizing serves.
-repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 
@@ -65,7 +114,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
+global_route -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
 # a net that the router cannot read from the database loses its wires and is routed again
 for {set attempt 0} {$attempt < 5} {incr attempt} {
   if {![catch {detailed_route -output_drc [file join $reports 5_3_eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
@@ -78,6 +127,14 @@ for {set attempt 0} {$attempt < 5} {incr attempt} {
   odb::dbWire_destroy [$net getWire]
   global_route -start_incremental
   global_route -end_incremental
+}
+
+# antennas on the rerouted nets
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc [file join $reports 5_3_eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  incr rounds
 }
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -44,6 +44,12 @@ dict for {y cells} $rows {
 }
 puts [format "final: %d fill cells in runs over 10 um taken out, %.0f um of rows" $removed [expr {double($removed_width) / $dbu}]]
 
+# the LLR delay cells were kept from repair by dont_touch, which global_connect also skips
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 write_stage 6_final.odb
 

@@ -14,7 +14,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 PLACE_SDC_FILES = $(filter-out constraints/flow_clocked.sdc,$(SDC_FILES))
 VIEW_SCRIPT = flow/scripts/views.tcl
 
-.PHONY: synth floorplan place scan cts report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
+.PHONY: ir-map synth floorplan place scan cts report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -183,7 +183,12 @@ signoff: $(FLOW_DIR)/6_final.gds
 
 ci-flow: scan check-floorplan check-constraints
 
-images: $(FLOW_DIR)/3_place.odb
+# the VDD drop map of the last sign-off run, drawn from its voltage table
+SIGNOFF_OUT ?= build/signoff/camborne_demod
+ir-map:
+	$(PYTHON_EXE) tools/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv doc/ir_vdd.png --supply 1.2
+
+images: $(FLOW_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_PATH) openroad -no_init -exit flow/scripts/save_images.tcl
 
 clean-flow:

@@ -41,7 +41,7 @@ one a size, a margin or an open decision.
        cells.
      - Sign-off output hold on ``llr_*`` at the fast and slow corners, and
        the flow's timing report after clock tree synthesis.
-     - not yet run: needs the clock tree
+     - passed in sign-off run signoff-2 (output hold at every corner); the data change 0.476 ns after ``llr_clk`` at the fast corner and 1.796 ns at the slow one (``flow/scripts/llr_port.tcl``)
    * - R3
      - The virus first fills a slot (392 us at 50 MHz) and then processes it
        for about 167 us. Averaged over the whole run its power is about 40%
@@ -53,7 +53,7 @@ one a size, a margin or an open decision.
        window from them.
      - The workload window in the sign-off report equals the printed window,
        and the power is compared with and without it.
-     - figures printed by ``test=virus``; power not yet measured
+     - passed: sign-off's power window in signoff-2 is the printed 392,245 to 559,307 ns; the project's ratio script reads the virus at 1.357 times the workload on the final netlist of signoff-2 (49.962 against 36.820 mW)
    * - R4
      - Loading ``MBIST`` in mid-slot changes ``A_BIST_EN`` while ``A_MEN`` is
        1, against the macro's rule of no access one cycle before and after,
@@ -76,7 +76,7 @@ one a size, a margin or an open decision.
        board holds ``trst_n`` low whenever the TAP is unused.
      - Four-state Icarus run, and a bench run with ``trst_n`` high, ``tck``
        stopped and ``rst_n`` alone.
-     - bench run passed (``test=slot_errors``, ``trst_n`` high); the four-state Icarus script is not written yet
+     - passed: bench run with ``trst_n`` high and ``rst_n`` alone, and the four-state Icarus run (``tools/reset_xcheck.py``) on the RTL and the final netlist
    * - R6
      - A reset of one domain cleared one FIFO pointer. With both pointers at
        13, the read side then sees (0 - 13) mod 32 = 19 stale entries, or the
@@ -99,7 +99,7 @@ one a size, a margin or an open decision.
        registers and only ``shift`` times the chain tails.
      - Sign-off timing in ``capture`` and ``shift``, and equivalence with
        only the scan-enable cell held.
-     - not yet run: needs scan stitching and a routed layout
+     - passed in signoff-2: hold and setup in ``shift`` at every corner, ``capture`` misses only the lane-1 setup path of the other modes, and equivalence passes with only the scan-enable cell's input held
    * - R8
      - Lane steps that wait at issue for the new phasor give 10 to 13 idle
        cycles a symbol time and up to 1,262 cycles a carrier, over the 1,250
@@ -136,7 +136,7 @@ one a size, a margin or an open decision.
        cover the rest.
      - Sign-off hold at the SRAM pins, and the placed cell count after hold
        repair.
-     - not yet run: needs the clock tree
+     - passed in signoff-2: hold at every SRAM pin at every corner; the SRAM clock pins are reached 1.58 to 1.99 ns after the pad against 1.96 to 2.60 ns for the registers
    * - R12
      - The die was sized without the bond pads and seal-ring offset (70 + 70
        um a side) and the fillers beside supply pads. It needs at least 3.92
@@ -225,7 +225,7 @@ one a size, a margin or an open decision.
        over its processing window.
      - The virus-to-workload power ratio script on the final netlist, and
        ``carrier_cycles`` from the bench.
-     - ``carrier_cycles`` 1,193 on the RTL; the power ratio script is not written yet
+     - ``carrier_cycles`` 1,193 on the RTL and the final netlist; the virus draws 1.357 times the workload's core power on the final netlist of signoff-2 (49.962 against 36.820 mW)
    * - R23
      - An asynchronous assertion of ``rst_n`` could tear an LLR word with
        ``llr_valid`` high, because the FIFO pointers and the output
@@ -237,7 +237,7 @@ one a size, a margin or an open decision.
        order.
      - Bench reset runs checking every transfer around a reset (RTL), and
        sign-off recovery and removal timing of the reset.
-     - bench reset runs passed on the RTL; recovery and removal not yet timed
+     - bench reset runs passed on the RTL and on the first routed netlist (signoff-1); recovery and removal passed in signoff-2 at every corner
    * - R24
      - After a reset in mid-carrier, a decoder that frames on ``llr_last``
        cannot find the carrier boundary again.

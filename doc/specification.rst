@@ -347,7 +347,8 @@ insertion delay and skew of every register clock pin at the slow corner on
 the final layout, with its extracted parasitics.
 
 Each SRAM's clock pin is tapped about 0.7 ns ahead of the registers that feed
-and capture it. ``A_CLK`` and ``A_BIST_CLK`` of a macro come from the same
+and capture it. The tree builder gives the macros a tree of their own, which
+reaches them about 0.6 ns ahead of the registers' mean at the slow corner. ``A_CLK`` and ``A_BIST_CLK`` of a macro come from the same
 branch. The SRAM clock pins are not registers and are left out of the skew
 figure. The early tap serves both directions:
 

@@ -5,3 +5,6 @@ place-3,place,-4.810,-90.778,-0.174,,,827278,56239,place-3.rst
 place-4,place,0.205,0.000,-0.175,,,807628,55207,place-3.rst
 cts-1,clock tree,1.582,0.000,0.051,,,886794,,cts-1.rst
 grt-1,global route,0.074,0.000,0.021,0,,897830,,cts-1.rst
+route-1,detailed route and antennas,,,,0,0,,,route-1.rst
+signoff-1,final (ECO by sizing),-1.078,,0.027,0,,898600,,signoff-1.rst
+signoff-2,final (ECO with buffering),-0.159,-0.159,,0,,,,signoff-2.rst

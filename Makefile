@@ -19,7 +19,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 PLACE_SDC_FILES = $(filter-out constraints/flow_clocked.sdc,$(SDC_FILES))
 VIEW_SCRIPT = flow/scripts/views.tcl
 
-.PHONY: ir-map synth floorplan place scan cts report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
+.PHONY: ir-map synth floorplan place scan cts report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco close final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -29,6 +29,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_4_eco.odb
+close: $(FLOW_DIR)/5_6_close.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # content stamps
@@ -70,6 +71,9 @@ $(FLOW_DIR)/stamps/eco.sha: flow/scripts/eco.tcl flow/scripts/extract.tcl flow/s
 	$(stamp)
 
 $(FLOW_DIR)/stamps/reroute_opens.sha: flow/scripts/reroute_opens.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/stamps/eco_close.sha: flow/scripts/eco_close.tcl flow/scripts/extract_corners.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/stamps/final.sha: flow/scripts/final.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
@@ -140,7 +144,12 @@ $(FLOW_DIR)/5_5_opens.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_DIR)/stamps/reroute_op
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=5_4_extract EXTRACT_DB=5_4_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/reroute_opens.tcl RUN_LOG_NAME_STEM=5_5_opens
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_5_opens.odb $(FLOW_DIR)/stamps/final.sha
+# the closing round: the routed layout extracted at sign-off's slow and fast factors, and only the changes that this extraction asks for
+$(FLOW_DIR)/5_6_close.odb: $(FLOW_DIR)/5_5_opens.odb $(FLOW_DIR)/stamps/eco_close.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_corners.tcl RUN_LOG_NAME_STEM=5_5_extract EXTRACT_DB=5_5_opens.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=5_6_close ECO_INPUT=5_5_opens.odb ECO_OUTPUT=5_6_close.odb
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_6_close.odb $(FLOW_DIR)/stamps/final.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=6_final
 
 # gds

@@ -222,8 +222,12 @@ check-constraints-%: $(FLOW_DIR)/3_5_scan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_$* MODE=$*
 
 # project checks on the final layout
-check-clock: $(FLOW_DIR)/6_final.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/clock_insertion.tcl RUN_LOG_NAME_STEM=check_clock CHECK_DB=6_final.odb CHECK_SPEF=6_final.spef
+# at the slow corner's extraction factor, as sign-off times it
+$(FLOW_DIR)/6_final_slow.spef: $(FLOW_DIR)/6_final.odb flow/scripts/extract_corners.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_corners.tcl RUN_LOG_NAME_STEM=6_extract EXTRACT_DB=6_final.odb
+
+check-clock: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_slow.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/clock_insertion.tcl RUN_LOG_NAME_STEM=check_clock CHECK_DB=6_final.odb CHECK_SPEF=6_final_slow.spef
 
 # the chain list is written by the scan stage, whose order the later stages keep
 $(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/3_5_scan.odb ;

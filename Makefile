@@ -29,7 +29,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_4_eco.odb
-close: $(FLOW_DIR)/5_6_close.odb
+close: $(FLOW_DIR)/5_7_close.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # content stamps
@@ -144,12 +144,17 @@ $(FLOW_DIR)/5_5_opens.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_DIR)/stamps/reroute_op
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=5_4_extract EXTRACT_DB=5_4_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/reroute_opens.tcl RUN_LOG_NAME_STEM=5_5_opens
 
-# the closing round: the routed layout extracted at sign-off's slow and fast factors, and only the changes that this extraction asks for
+# the closing rounds: the routed layout extracted at sign-off's slow and fast factors, and only the changes that this extraction asks for
+# The second round catches nets that the first one's new wires pushed over a limit by coupling (signoff-6: one bank 0 address bit from 251 to 316 fF).
 $(FLOW_DIR)/5_6_close.odb: $(FLOW_DIR)/5_5_opens.odb $(FLOW_DIR)/stamps/eco_close.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_corners.tcl RUN_LOG_NAME_STEM=5_5_extract EXTRACT_DB=5_5_opens.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=5_6_close ECO_INPUT=5_5_opens.odb ECO_OUTPUT=5_6_close.odb
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_6_close.odb $(FLOW_DIR)/stamps/final.sha
+$(FLOW_DIR)/5_7_close.odb: $(FLOW_DIR)/5_6_close.odb $(FLOW_DIR)/stamps/eco_close.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_corners.tcl RUN_LOG_NAME_STEM=5_6_extract EXTRACT_DB=5_6_close.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=5_7_close ECO_INPUT=5_6_close.odb ECO_OUTPUT=5_7_close.odb
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_7_close.odb $(FLOW_DIR)/stamps/final.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=6_final
 
 # gds

@@ -31,6 +31,10 @@ set hold_setup_reserve 1.0
 # LLR port registers later than the port registers' median by more than this move to a neighbour's clock net
 # (signoff-5's groups stood 0.03 and 0.16 ns above the median, its four outliers 0.16 to 0.45 ns)
 set port_band 0.15
+# and only to a net that clocks them at least this much earlier, so that a group just over the band is not spread over other nets for nothing
+set port_gain 0.1
+# and within this distance, so that the new clock wire adds little delay and edge
+set port_reach 200.0
 
 proc location_of_pin {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -106,7 +110,7 @@ proc ungated {net} {
 }
 
 # LLR port registers
-# The tree stage gave some LLR output registers a chain of repeaters of their own from a leaf up to 900 um away, so that they are clocked up to 0.5 ns after the other port registers (signoff-5: llr_data[18] 0.522 ns from the port registers' mean, and the latest clk register on the die). Such a register's clock pin moves to the clock net of the nearest port register inside the band, where that net has fewer than eight sinks and no clock gate above it, and the repeaters left without a load are removed.
+# The tree stage gave some LLR output registers a chain of repeaters of their own from a leaf up to 900 um away, so that they are clocked up to 0.5 ns after the other port registers (signoff-5: llr_data[18] 0.522 ns from the port registers' mean, and the latest clk register on the die). Such a register's clock pin moves to the clock net of the nearest port register inside the band, where that net is within 200 um, clocks it at least 0.1 ns earlier, and has fewer than eight sinks and no clock gate above it, and the repeaters left without a load are removed.
 set port_registers {}
 foreach pad_pin [get_pins u_pad_llr_*/c2p] {
   foreach cell [get_fanin -to $pad_pin -only_cells -startpoints_only] {
@@ -133,7 +137,7 @@ foreach entry $port_registers {
   set best_distance 1e9
   foreach other $port_registers {
     lassign $other other_arrival other_name
-    if {$other_arrival > $median + $port_band} {
+    if {$other_arrival > $median + $port_band || $other_arrival > $arrival - $port_gain} {
       continue
     }
     set other_net [[sta::sta_to_db_pin [pin_named $other_name]] getNet]
@@ -142,13 +146,14 @@ foreach entry $port_registers {
     }
     lassign [location_of_pin [pin_named $other_name]] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$distance < $best_distance} {
+    if {$distance <= $port_reach && $distance < $best_distance} {
       set best_distance $distance
       set best [list $other_name $other_net $other_arrival]
     }
   }
   if {$best eq ""} {
-    puts "eco_close: no clock net inside the band has room for $pin_name"
+    puts [format "eco_close: %s at %.3f ns stays, no clock net within %.0f um clocks it %.2f ns earlier inside the band" \
+      $pin_name $arrival $port_reach $port_gain]
     continue
   }
   lassign $best other_name new_net other_arrival

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] views.tcl]
-read_stage 5_6_close.odb
+read_stage 5_7_close.odb
 set reports [file join $::env(FLOW_DIR) reports]
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc

@@ -15,3 +15,4 @@ place-5,place (estimate pair 1000 um apart),0.451,0.000,-0.233,,,,,place-5.rst
 cts-2,clock tree (split roots; edge repeaters; skew window 0.4 ns),1.498,0.000,0.050,,,,,cts-2.rst
 grt-2,global route,1.392,0.000,0.032,0,,,,place-5.rst
 signoff-5,final (estimate pair 1000 um apart; partial sign-off),0.494,0.000,-0.014,0,not finished,902570,,signoff-5.rst
+close-1,closing ECO on signoff-5's layout (sign-off's slow and fast extraction),1.460,0.000,0.025,0,,,,close-1.rst

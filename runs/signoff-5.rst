@@ -100,6 +100,36 @@ extra-rule parts had not reported. The session stopped before DRC gave a
 verdict, so the run wrote no report and recorded no figures. DRC on this
 layout is unknown.
 
+DRC in a run of its own
+-----------------------
+
+DRC on the same layout was then run alone (``signoff run
+signoff/camborne_demod.toml --only drc``, run drc-5). Every part finished
+and none found a counted marker. The only failing item was the stale
+pending row. The 1,073 markers where a bond pad meets its I/O cell
+(``Pad.fR_M2`` to ``Pad.fR_TM2``) lie inside the kit's pad cells, which
+sign-off does not count. The run took 7,741 s, of which the layout export
+took about 25 minutes. Each part's time from its log:
+
+=================  ============  =======
+Part               Time (s)      Markers
+=================  ============  =======
+extra-rule part 0  6,553         0
+extra-rule part 4  3,502         0
+density            2,349         0
+extra-rule part 2  1,254         0
+extra-rule part 5  1,227         0
+extra-rule part 3  1,195         0
+main deck, back    964           0 counted
+extra-rule part 1  884           0
+wells              826           0
+main deck, front   610           0
+=================  ============  =======
+
+Extra-rule part 0 (the front-end layers, run flat on one thread) sets the
+run time. For about 40 minutes of it the part ran at a lower priority
+beside the closing ECO, so its time alone is somewhat shorter.
+
 Next
 ----
 

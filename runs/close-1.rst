@@ -1,5 +1,5 @@
-close-1: the closing ECO round on signoff-5's layout
-===================================================
+close-1: the closing ECO rounds on signoff-5's layout
+====================================================
 
 Sign-off on signoff-5's layout left one hold endpoint, 20 slew and load
 pins and the LLR port registers' skew open, and the project's ``clk`` skew at
@@ -68,20 +68,46 @@ which split no net in that run (``eco: 0 clock nets split`` in both
 rounds), so the close stage ran on ``5_5_opens.odb`` as it stood (``make -o
 build/flow/5_5_opens.odb``).
 
+Second round
+------------
+
+Sign-off on the first round's layout (runs/signoff-6.rst) found one load
+pin over: bank 0 address bit 30 went from 251 to 316 fF of wire by coupling
+to its neighbours' new routes. A second round (``5_7_close``) runs the same
+script on the first one's extraction. Its first dry run also moved ten
+port registers of the group that stood 0.005 ns over the band to nets up
+to 1.4 mm away, for no gain, so a port register now moves only to a net
+within 200 um that clocks it at least 0.1 ns earlier. The first round's four
+moves (80 to 114 um, 0.20 to 0.34 ns earlier) meet both conditions, so its
+result stands as it was built, and ``5_6_close.odb`` was kept (``make -o``).
+The second round's log::
+
+  eco_close: 5_6_close.odb, slow corner WNS 1.453 ns, fast corner hold 0.031 ns, on its own extraction
+  eco_close: 0 LLR port registers move to a neighbour's clock net, 0 repeaters without a load removed
+  eco_close: 224 pins over 90% of a slew or load limit read, 6 nets to buffer
+  eco_close: 0 hold delay cells
+  eco_close: 12 nets rerouted
+
+The six nets are four bank 0 address bits (bit 30 at 325.7 fF, bits 29, 32
+and 0 at 280 to 295 fF), one lane gate output over 90% of its slew limit
+and one repair buffer's net. One antenna round added a diode on one net,
+and none was left. The round took 27 minutes with its extraction.
+
 Figures
 -------
 
-=======================================  ===============  ===============
-Figure                                   signoff-5        after close-1
-=======================================  ===============  ===============
-flow, slow corner WNS                    +1.470 ns        +1.460 ns
-flow, fast corner hold (nominal RC)      +0.004 ns        +0.025 ns
-``clk`` insertion / skew, slow RC        2.794 / 0.670    2.683 / 0.495
-``smp_clk`` insertion / skew, slow RC    1.985 / 0.569    2.032 / 0.581
-=======================================  ===============  ===============
+=======================================  ===============  ===============  ===============
+Figure                                   signoff-5        first round      second round
+=======================================  ===============  ===============  ===============
+flow, slow corner WNS                    +1.470 ns        +1.460 ns        +1.460 ns
+flow, fast corner hold (nominal RC)      +0.004 ns        +0.025 ns        +0.026 ns
+``clk`` insertion / skew, slow RC        2.794 / 0.670    2.683 / 0.495    see signoff-7
+``smp_clk`` insertion / skew, slow RC    1.985 / 0.569    2.032 / 0.581    see signoff-7
+=======================================  ===============  ===============  ===============
 
 The clock figures are ``tools/clock_insertion.tcl`` (``make check-clock``).
 signoff-5's were read with nominal parasitics, and the check now reads the
 slow corner's extraction of the final database, as sign-off times that
 corner. The latest ``clk`` register is now an estimate-buffer output
-register. The sign-off figures of this layout are in ``runs/signoff-6.rst``.
+register. The sign-off figures of the second round's layout are in
+``runs/signoff-7.rst``.

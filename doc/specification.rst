@@ -366,6 +366,15 @@ these settings. A project script (``tools/clock_insertion.tcl``) measures the
 insertion delay and skew of every register clock pin at the slow corner on
 the final layout, with its extracted parasitics.
 
+The LLR port registers are spread over 2.1 mm of the east strip, and
+sign-off holds each within 0.5 ns of their mean clock arrival. The tree
+stage gives a sink with a slow edge a chain of repeaters from its leaf, and
+such a chain can clock a port register up to 0.5 ns after the others. The
+closing ECO round therefore moves a port register that is more than 0.15 ns
+later than the port registers' median to the clock net of a port register
+within 200 um that is clocked at least 0.1 ns earlier, where that net has
+fewer than eight sinks and no clock gate above it.
+
 Each SRAM's clock pin is tapped about 0.7 ns ahead of the registers that feed
 and capture it. The tree builder gives the macros a tree of their own, which
 reaches them about 0.6 ns ahead of the registers' mean at the slow corner. ``A_CLK`` and ``A_BIST_CLK`` of a macro come from the same

@@ -138,7 +138,7 @@ module (`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The landing test: `signoff run signoff/camborne_demod.toml --only lock,design,bench,mutants,coverage`, `make ci-flow`, the early sign-off run on the stitched placed database and the floorplan and scan check. It prints `N passed, N failed`. |
-| `make synth`, `floorplan`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final` | The flow's stages, each saving a database under `build/flow/`; a stage is redone when the content of its inputs changes. `eco` runs two rounds of repair on extracted parasitics (`5_3_eco.odb`, `5_4_eco.odb`), and `final` first reroutes any net that extraction finds open (`5_5_opens.odb`). |
+| `make synth`, `floorplan`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `close`, `final` | The flow's stages, each saving a database under `build/flow/`; a stage is redone when the content of its inputs changes. `eco` runs two rounds of repair on extracted parasitics (`5_3_eco.odb`, `5_4_eco.odb`) and reroutes any net that extraction finds open (`5_5_opens.odb`). `close` runs two closing rounds (`5_6_close.odb`, `5_7_close.odb`) that judge the routed layout on its extraction at sign-off's slow and fast factors and make only the changes that it asks for (`runs/close-1.rst`). |
 | `make build/flow/6_final.gds` | The GDS: the stock merge, then the seal ring and fill (`flow/scripts/finish_gds.sh`). |
 | `make views` | Hand-off views in `build/flow/handoff/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners (one session each), netlist, the SDC of every mode, the scan chain list, and a manifest with the commit and each view's checksum. |
 | `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/camborne_demod.toml --record` (figures into `runs/signoff.csv`), then the project's own checks (`project-checks`), and fails if any fails. |

@@ -42,7 +42,7 @@ one a size, a margin or an open decision.
        cells.
      - Sign-off output hold on ``llr_*`` at the fast and slow corners, and
        the flow's timing report after clock tree synthesis.
-     - passed in sign-off run signoff-2 (output hold at every corner); the data change 0.476 ns after ``llr_clk`` at the fast corner and 1.796 ns at the slow one (``flow/scripts/llr_port.tcl``)
+     - passed in sign-off run signoff-8: output hold +0.644 ns at the fast corner and +2.116 ns at the slow one
    * - R3
      - The virus first fills a slot (392 us at 50 MHz) and then processes it
        for about 167 us. Averaged over the whole run its power is about 40%
@@ -54,7 +54,7 @@ one a size, a margin or an open decision.
        window from them.
      - The workload window in the sign-off report equals the printed window,
        and the power is compared with and without it.
-     - passed: sign-off's power window in signoff-2 is the printed 392,245 to 559,307 ns; the project's ratio script reads the virus at 1.357 times the workload on the final netlist of signoff-2 (49.962 against 36.820 mW)
+     - passed: sign-off's power window in signoff-8 is the printed 392,245 to 559,307 ns; the project's ratio script reads the virus at 1.350 times the workload on the final netlist of signoff-8 (48.993 against 36.295 mW)
    * - R4
      - Loading ``MBIST`` in mid-slot changes ``A_BIST_EN`` while ``A_MEN`` is
        1, against the macro's rule of no access one cycle before and after,
@@ -100,7 +100,7 @@ one a size, a margin or an open decision.
        registers and only ``shift`` times the chain tails.
      - Sign-off timing in ``capture`` and ``shift``, and equivalence with
        only the scan-enable cell held.
-     - passed in signoff-2: hold and setup in ``shift`` at every corner, ``capture`` misses only the lane-1 setup path of the other modes, and equivalence passes with only the scan-enable cell's input held
+     - passed in signoff-8: hold and setup in ``shift`` and ``capture`` at every corner, and equivalence passes with only the scan-enable cell's input held
    * - R8
      - Lane steps that wait at issue for the new phasor give 10 to 13 idle
        cycles a symbol time and up to 1,262 cycles a carrier, over the 1,250
@@ -137,7 +137,7 @@ one a size, a margin or an open decision.
        cover the rest.
      - Sign-off hold at the SRAM pins, and the placed cell count after hold
        repair.
-     - passed in signoff-2: hold at every SRAM pin at every corner; the SRAM clock pins are reached 1.58 to 1.99 ns after the pad against 1.96 to 2.60 ns for the registers
+     - passed in signoff-8: hold at every SRAM pin at every corner (worst +0.020 ns); the SRAM clock pins are reached 1.67 to 2.34 ns after the pad against 2.19 to 2.68 ns for the registers
    * - R12
      - The die was sized without the bond pads and seal-ring offset (70 + 70
        um a side) and the fillers beside supply pads. It needs at least 3.92
@@ -226,7 +226,7 @@ one a size, a margin or an open decision.
        over its processing window.
      - The virus-to-workload power ratio script on the final netlist, and
        ``carrier_cycles`` from the bench.
-     - ``carrier_cycles`` 1,193 on the RTL and the final netlist; the virus draws 1.357 times the workload's core power on the final netlist of signoff-2 (49.962 against 36.820 mW)
+     - ``carrier_cycles`` 1,193 on the RTL and the final netlist; the virus draws 1.350 times the workload's core power on the final netlist of signoff-8 (48.993 against 36.295 mW)
    * - R23
      - An asynchronous assertion of ``rst_n`` could tear an LLR word with
        ``llr_valid`` high, because the FIFO pointers and the output
@@ -238,7 +238,7 @@ one a size, a margin or an open decision.
        order.
      - Bench reset runs checking every transfer around a reset (RTL), and
        sign-off recovery and removal timing of the reset.
-     - bench reset runs passed on the RTL and on the first routed netlist (signoff-1); recovery and removal passed in signoff-2 at every corner
+     - bench reset runs passed on the RTL and on the first routed netlist (signoff-1); recovery and removal passed in signoff-8 at every corner
    * - R24
      - After a reset in mid-carrier, a decoder that frames on ``llr_last``
        cannot find the carrier boundary again.
@@ -267,5 +267,5 @@ one a size, a margin or an open decision.
      - The placed layout picture and global route of the new floorplan, the
        lane's code assertion in every bench run, and sign-off timing and
        electrical checks on the final layout.
-     - bench passes with the assertion; layout figures in the run record of
-       the new floorplan
+     - bench passes with the assertion; on the final layout setup, slew and
+       load pass at every corner in signoff-8

@@ -8,13 +8,9 @@ on the south edge. The chip runs from a 1.2 V core supply and a 3.3 V I/O
 supply. Its timing constraints rest on the board assumptions below, and a
 board that departs from them must be checked again.
 
-Clock and port timing figures in these notes come from run signoff-5, the
-sign-off of the layout with the estimate macros 1,000 um apart (flow scripts
-of commit ``5640e8d``), and from the project's scripts on that layout. That
-run did not finish its DRC check, so the figures of
-those, and of the sections that cite it by name, are from run signoff-4 on
-the previous floorplan (commit ``a44dbfa``). The IR maps are signoff-5's. The layout that is handed over
-will be signed off in a later run, and its figures replace these.
+The figures in these notes come from run signoff-8, the sign-off of the
+layout that is handed over (the layout of signoff-5 with the two closing ECO
+rounds, runs/close-1.rst), and from the project's scripts on that layout.
 
 Board assumptions
 -----------------
@@ -63,23 +59,22 @@ The three input clocks are asynchronous to each other and may start in any
 order. From the pad to any register the insertion delay of ``clk`` and
 ``smp_clk`` must be at most 3.5 ns at the slow corner, with a skew of at most
 0.6 ns, because the capture windows of the line card's FPGA assume these
-figures. On the layout of run signoff-5 the project's clock insertion script
-(``make check-clock``) measured, at the slow corner with extracted
-parasitics:
+figures. On the layout of run signoff-8 the project's clock insertion script
+(``make check-clock``) measured, at the slow corner with the extracted
+parasitics at the slow corner's factor:
 
 ===========  =========  ======================  ==========================  =================
 Clock        Registers  Latest register (ns)    Earliest register (ns)      Skew (ns)
 ===========  =========  ======================  ==========================  =================
-``clk``      4,955      2.794                   1.921                       0.670, over 0.6
-``smp_clk``  384        1.985                   1.281                       0.569
+``clk``      4,955      2.683                   1.979                       0.495
+``smp_clk``  384        2.032                   1.312                       0.581
 ===========  =========  ======================  ==========================  =================
 
 The skew is the spread of the late arrivals over the registers. The earliest
 figure is the early arrival with its 5% derate, which the hold side of a
-capture window uses. The ``clk`` skew misses the limit by 0.070 ns. Its
-latest registers are LLR output registers in the east strip. The SRAM clock
-pins are tapped early on purpose and are left out. The fast corner was not
-measured.
+capture window uses. The latest ``clk`` registers are the output
+registers of the even estimate macro. The SRAM clock pins are tapped early
+on purpose and are left out. The fast corner was not measured.
 
 Sample port timing
 ------------------
@@ -101,19 +96,18 @@ board, data held after the clock edge        2 ns at least
 The insertion delay of ``smp_clk`` helps setup and costs hold. Because the
 data may change 2 ns after the edge while the input registers see the edge up
 to 3.5 ns later, the input paths carry enough delay to cover the difference
-with the hold uncertainty. Run signoff-4 met both delays at both corners
+with the hold uncertainty. Run signoff-8 met both delays at both corners
 with these slacks:
 
 ========  ==========================  ==========================
 Corner    Setup slack (ns)            Hold slack (ns)
 ========  ==========================  ==========================
-slow      8.166 (``smp_q[7]``)        0.924 (``smp_q[2]``)
-fast      9.401 (``smp_q[7]``)        1.418 (``smp_q[2]``)
+slow      8.065 (``smp_q[6]``)        1.176 (``smp_i[9]``)
+fast      9.363 (``smp_q[6]``)        1.540 (``smp_i[9]``)
 ========  ==========================  ==========================
 
-The worst hold path runs from ``smp_q[2]``, the scan input of the
-``smp_clk`` chain, to the scan input of that chain's first flop (a sample
-FIFO entry), which the timer checks in every mode.
+The worst hold path starts at ``smp_i[9]``, which is also the scan input of
+chain 8, and the timer checks it in every mode.
 
 LLR port timing
 ---------------
@@ -128,17 +122,17 @@ in front of every data pad (*Specification*, section LLR forwarded clock).
 
 Sign-off times these pins against ``llr_clk`` at its own pin, with 0.35 ns
 setup and 0.05 ns hold uncertainty and 5% on-chip variation. A slack is the
-margin beyond the decoder's 5 ns setup or 0 ns hold. Run signoff-5 gave:
+margin beyond the decoder's 5 ns setup or 0 ns hold. Run signoff-8 gave:
 
 ========  ==========================  ==========================
 Corner    Setup slack (ns)            Hold slack (ns)
 ========  ==========================  ==========================
-slow      0.494 (``llr_data[31]``)    2.114 (``llr_data[6]``)
-fast      3.859 (``llr_data[31]``)    0.643 (``llr_data[6]``)
+slow      0.491 (``llr_data[31]``)    2.116 (``llr_data[6]``)
+fast      3.858 (``llr_data[31]``)    0.644 (``llr_data[6]``)
 ========  ==========================  ==========================
 
 The figures are the same in the functional, memory test and capture modes.
-The full excerpt is in *Timing of run signoff-5*.
+The full excerpt is in *Timing of run signoff-8*.
 
 TAP timing
 ----------
@@ -154,10 +148,10 @@ Item                                        Board                        Chip
 ==========================================  ===========================  ============================
 
 The 10 ns for ``tdo`` covers the ``tck`` pad, the clock path, the output
-register and the ``sg13g2_IOPadTriOut16mA`` pad at 5 pF. In run signoff-4
-``tdo`` met its output delay with 2.056 ns to spare at the slow corner and
-5.957 ns at the fast corner, and the inputs met hold with 0.371 ns (slow)
-and 0.047 ns (fast) at ``tms``.
+register and the ``sg13g2_IOPadTriOut16mA`` pad at 5 pF. In run signoff-8
+``tdo`` met its output delay with 1.672 ns to spare at the slow corner and
+5.773 ns at the fast corner, and the inputs met hold with 0.602 ns (slow)
+and 0.086 ns (fast) at ``tdi``.
 
 SPI timing
 ----------
@@ -254,7 +248,7 @@ a test at once.
 5. Start the next slot with ``smp_start``.
 
 The test runs to its end even if another instruction is loaded, and loading
-``MBIST`` again while it runs does not restart it. In run signoff-4 the
+``MBIST`` again while it runs does not restart it. In run signoff-8 the
 test passed on every macro in sign-off's gate-level simulation of the final
 netlist (``test=mbist``), with the kit's simulation models of the SRAMs.
 
@@ -281,39 +275,38 @@ The design is fully scanned in twenty chains: nineteen on ``clk`` and one on
 The chains are stitched by location after placement, so the pins of each
 chain are fixed by the layout. The scan stage writes the chain list with
 every layout, and ``make views`` delivers it. On the layout of run
-signoff-4 the chains are:
+signoff-8 the chains are:
 
 =====  ===========  ============  ================  ======
 Chain  Clock        Scan in       Scan out          Length
 =====  ===========  ============  ================  ======
-0      ``clk``      ``smp_i[0]``  ``llr_data[4]``   260
-1      ``clk``      ``smp_i[1]``  ``llr_data[2]``   261
-2      ``clk``      ``smp_i[2]``  ``llr_data[1]``   260
-3      ``clk``      ``smp_i[3]``  ``llr_data[0]``   261
+0      ``clk``      ``smp_i[0]``  ``llr_data[3]``   260
+1      ``clk``      ``smp_i[1]``  ``llr_data[1]``   261
+2      ``clk``      ``smp_i[2]``  ``llr_data[0]``   261
+3      ``clk``      ``smp_i[3]``  ``llr_data[4]``   261
 4      ``clk``      ``smp_i[4]``  ``llr_data[5]``   260
 5      ``clk``      ``smp_i[5]``  ``llr_data[6]``   261
-6      ``clk``      ``smp_i[6]``  ``llr_data[7]``   261
-7      ``clk``      ``smp_i[7]``  ``llr_data[8]``   260
-8      ``clk``      ``smp_i[8]``  ``llr_data[9]``   261
-9      ``clk``      ``smp_i[9]``  ``llr_data[10]``  260
-10     ``clk``      ``smp_q[0]``  ``llr_data[11]``  261
-11     ``clk``      ``smp_q[1]``  ``llr_data[12]``  260
+6      ``clk``      ``smp_i[7]``  ``llr_data[7]``   261
+7      ``clk``      ``smp_i[8]``  ``llr_data[8]``   261
+8      ``clk``      ``smp_i[9]``  ``llr_data[9]``   261
+9      ``clk``      ``smp_q[0]``  ``llr_data[10]``  260
+10     ``clk``      ``smp_q[1]``  ``llr_data[11]``  261
+11     ``clk``      ``smp_q[2]``  ``llr_data[12]``  261
 12     ``clk``      ``smp_q[3]``  ``llr_data[13]``  261
 13     ``clk``      ``smp_q[4]``  ``llr_data[14]``  261
 14     ``clk``      ``smp_q[5]``  ``llr_data[15]``  260
 15     ``clk``      ``smp_q[6]``  ``llr_data[16]``  261
-16     ``clk``      ``smp_q[7]``  ``llr_data[17]``  260
+16     ``clk``      ``smp_q[7]``  ``llr_data[17]``  261
 17     ``clk``      ``smp_q[8]``  ``llr_data[18]``  261
 18     ``clk``      ``smp_q[9]``  ``llr_data[19]``  261
-19     ``smp_clk``  ``smp_q[2]``  ``llr_data[3]``   384
+19     ``smp_clk``  ``smp_i[6]``  ``llr_data[2]``   384
 =====  ===========  ============  ================  ======
 
 A load therefore takes 384 ``smp_clk`` cycles and 261 ``clk`` cycles. On
-the layout of run signoff-4 all twenty chains shifted in the project's scan
+the layout of run signoff-8 all twenty chains shifted in the project's scan
 shift simulation of the final netlist (``make check-scan``), and in the run
-shift mode met setup and hold at both corners. Capture mode has the functional mode's five
-setup misses at the slow corner (worst -0.199 ns). No ATPG pattern set and
-no fault coverage figure are part of this hand-off.
+the shift and capture modes met setup and hold at both corners. No ATPG
+pattern set and no fault coverage figure are part of this hand-off.
 
 Spare cells
 -----------
@@ -371,9 +364,8 @@ Group  x       y       Group  x       y       Group  x       y
 13     1725.1  1723.7  27     2166.2  2457.0
 =====  ======  ======  =====  ======  ======  =====  ======  ======
 
-Sign-off's structure check passed with the spares in place on a trial copy
-of an earlier final database, after their clock pins were tied. Sign-off
-needs no setting for them.
+Sign-off's structure and equivalence checks passed with the spares in place
+in run signoff-8, and sign-off needs no setting for them.
 
 Hand-off views
 --------------
@@ -405,11 +397,11 @@ File                                Contents
 
 Each Liberty view is written in a session that loads its corner alone, so
 that the fast view carries the fast corner's delays, from the functional
-constraints and that corner's parasitics. The flow extracts at one corner,
-with the kit's nominal rules. Sign-off times its max and min RC corners on
+constraints and that corner's parasitics. The final stage extracts with the
+kit's nominal rules. Sign-off times its max and min RC corners on
 the same extraction with the capacitance scaled by 1.12 and 0.88, and the
 slow and fast SPEF views state that scale in their header. On the layout of
-run signoff-4 the three SPEF views equal sign-off's own files apart from the
+run signoff-8 the three SPEF views equal sign-off's own files apart from the
 date line. The views describe the chip at its pads and are meant for
 board-level timing and for a package or system model, not for placing the
 chip inside a larger die.
@@ -425,22 +417,19 @@ What was run and what was not
 -----------------------------
 
 ===============================================  =====================================================
-Item                                             Result on the layout of run signoff-4
+Item                                             Result on the layout of run signoff-8
 ===============================================  =====================================================
-sign-off, every check                            not signed off: setup -0.199 ns on five lane
-                                                 endpoints at the slow corner, 54 pins over their
-                                                 slew limit, one antenna violation, DRC unfinished
-timing excerpts                                  *Timing of run signoff-4*
-static IR drop at the virus power (estimate)     ``VDD`` 3.67 mV (0.306%), ``VSS`` 3.65 mV (0.304%), run signoff-5
-same, scaled to 1.25 times (estimate)            ``VDD`` 4.88 mV (0.407%), ``VSS`` 4.54 mV (0.378%),
+sign-off, every check                            SIGNOFF PASS
+timing excerpts                                  *Timing of run signoff-8*
+static IR drop at the virus power (estimate)     ``VDD`` 3.66 mV (0.305%), ``VSS`` 3.53 mV (0.294%)
+same, scaled to 1.25 times (estimate)            ``VDD`` 4.57 mV (0.381%), ``VSS`` 4.41 mV (0.367%),
                                                  against the specification's 2%
-virus and workload core power (estimate)         50.040 and 36.896 mW, ratio 1.356 (typical corner)
+virus and workload core power (estimate)         48.993 and 36.295 mW, ratio 1.350 (typical corner)
 clock insertion and skew                         above, slow corner only
 memory test, final netlist                       passes (kit's SRAM simulation models)
 scan shift, final netlist                        20 of 20 chains
 hand-off views                                   all fifteen files written by ``make views`` from
-                                                 the run's database, and the Liberty and LEF views
-                                                 read back by OpenROAD
+                                                 the run's database
 pinout                                           generated from the same database and compared with
                                                  it by the floorplan check
 ===============================================  =====================================================
@@ -452,17 +441,15 @@ estimates. The maps below are drawn from the voltage tables of the same run
 
 .. figure:: ir_vdd.png
 
-   Static ``VDD`` drop, run signoff-5. The worst point (3.67 mV, 4.59 mV at
+   Static ``VDD`` drop, run signoff-8. The worst point (3.66 mV, 4.57 mV at
    1.25 times the load) is in the lanes, at 2225, 1988 um.
 
 .. figure:: ir_vss.png
 
-   Static ``VSS`` rise, run signoff-5. The worst point (3.65 mV, 4.56 mV at
+   Static ``VSS`` rise, run signoff-8. The worst point (3.53 mV, 4.41 mV at
    1.25 times the load) is at the east edge of the centre column, at 2594,
    2363 um.
 
-Not run: DRC to its end on this layout (one of six extra-rule parts was
-still running), the clock insertion at the fast corner, a board-level timing
-run with the Liberty and SPEF views, ATPG and fault coverage, and any
-simulation of the supply ramp. The layout that is handed over is being built
-and has not been signed off.
+Not run: the release run, the clock insertion at the fast corner, a
+board-level timing run with the Liberty and SPEF views, ATPG and fault
+coverage, and any simulation of the supply ramp.

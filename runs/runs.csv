@@ -17,3 +17,5 @@ grt-2,global route,1.392,0.000,0.032,0,,,,place-5.rst
 signoff-5,final (estimate pair 1000 um apart; partial sign-off),0.494,0.000,-0.014,0,not finished,902570,,signoff-5.rst
 close-1,closing ECO on signoff-5's layout (sign-off's slow and fast extraction),1.460,0.000,0.025,0,,,,close-1.rst
 signoff-6,final (first closing round; stopped before DRC and LVS),0.491,0.000,0.031,0,not run,,,signoff-6.rst
+signoff-7,final (second closing round; stopped after routing: stale pending rows),0.491,0.000,0.020,0,not run,,,signoff-8.rst
+signoff-8,final (two closing rounds; SIGNOFF PASS),0.491,0.000,0.020,0,0,905730,,signoff-8.rst

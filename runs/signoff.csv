@@ -3,16 +3,16 @@ camborne_demod,bench_carrier_cycles,1193
 camborne_demod,bench_power_from_ns,392245
 camborne_demod,bench_power_to_ns,559307
 camborne_demod,bench_slot_latency_cycles,14619
-camborne_demod,cell_area_um2,900443
+camborne_demod,cell_area_um2,905730
 camborne_demod,core_area_um2,9.35754e+06
 camborne_demod,die_area_um2,1.55551e+07
-camborne_demod,excepted_endpoints,3184
+camborne_demod,excepted_endpoints,3262
 camborne_demod,exceptions,33
-camborne_demod,hold_slack_ns,0.034949
+camborne_demod,hold_slack_ns,0.020031
 camborne_demod,max_delays_ns,126.428
 camborne_demod,period_ns,11.428
-camborne_demod,power_mw,103.165
-camborne_demod,setup_slack_ns,-0.159418
-camborne_demod,synth_cells,90435
-camborne_demod,timed_endpoints,53615
-camborne_demod,wire_length_um,4.01767e+06
+camborne_demod,power_mw,102.192
+camborne_demod,setup_slack_ns,0.491282
+camborne_demod,synth_cells,90059
+camborne_demod,timed_endpoints,53694
+camborne_demod,wire_length_um,3.70444e+06

@@ -11,57 +11,54 @@ macros and an IEEE 1149.1 TAP.
 
 ![Routed chip: pad ring, the two bank columns of 2048x64 SRAMs, and the lanes in the centre between the two 256x64 estimate macros](doc/layout.png)
 
-The picture is the routed database of run signoff-5 (`make images`).
+The picture is the routed database of run signoff-8 (`make images`).
 
-**Status: not signed off.** The layout of commit `5640e8d` (the flow run
-recorded in `runs/place-5.rst`, `runs/cts-2.rst` and `runs/route-2.rst`)
-meets setup in every mode and corner, and sign-off run signoff-5 on it
-passes placement, antennas, parasitics, routing, equivalence, structure,
-crossings, gate-level simulation, power, static IR drop, the RTL match,
-LVS, mutants and the constraint checks. SIGNOFF PASS is not reached: one hold
-endpoint, 20 electrical pins, one LLR port register's clock skew and the
-project's `clk` skew are still over their limits, and signoff-5's DRC had
-not finished when the session ended (`runs/signoff-5.rst`,
-`signoff/pending`). No release is declared.
+**Status: signed off.** Run signoff-8, `signoff run
+signoff/camborne_demod.toml --record` with every check, gives SIGNOFF PASS
+on the layout that the flow scripts and RTL of commit `4a3542b` build, and
+every project check passes on it, with `signoff/pending` empty. Release 1.0
+is not declared yet: its release run is the next step.
 
 ## Targets and measured figures
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), 0.35 ns setup uncertainty, 5% OCV, extracted max RC | 11.428 ns, setup slack at least 0 | met in every mode and corner; worst +0.494 ns at the `llr_data[31]` port, +1.34 ns inside the core | signoff-5 |
-| Hold, recovery, removal in every mode and corner | at least 0 | hold -0.014 ns on one endpoint at the fast corner (a slot-buffer write register to an SRAM data input); recovery and removal pass | signoff-5 |
-| Cycles between `llr_last` of consecutive carriers | at most 1,250 | 1,193 (virus run), RTL and final netlist | signoff-5 |
-| Slot's last sample to carrier 11's `llr_last` | at most 17,500 cycles | 14,619 | signoff-5 |
-| Sample port input delay / hold | 9 ns / 2 ns of 20 ns | met at every corner | signoff-5 |
-| LLR port output delay against `llr_clk`, receiver hold 0 ns | 5 ns / 0 ns | met (sign-off's port budgets) | signoff-5 |
-| TAP budgets | 40 ns | met | signoff-5 |
-| Slew, load and fanout at every corner | Liberty and SDC limits | slow corner: 6 pins over their slew limit (worst 2.763 ns of 2.507) and 14 over their load limit (worst 343.7 fF of 300, bank 0's SRAM address bus); typical corner: 2 over their load limit; fanout met | signoff-5 |
-| Clock insertion, pad to register, slow corner | at most 3.5 ns | `clk` 2.794 ns, `smp_clk` 1.985 ns | `tools/clock_insertion.tcl` on signoff-5's layout |
-| Clock skew, slow corner | at most 0.6 ns | `clk` 0.670 ns (missed), `smp_clk` 0.569 ns | same |
-| Port register skew (sign-off's clock check) | 0.5 ns from the port registers' mean | `llr_data[18]` 0.522 ns after the mean of the 34 LLR port registers | signoff-5 |
+| Core clock at the slow corner (1.08 V, 125 C), 0.35 ns setup uncertainty, 5% OCV, extracted max RC | 11.428 ns, setup slack at least 0 | met in every mode and corner; worst +0.491 ns at the `llr_data[31]` port | signoff-8 |
+| Hold, recovery, removal in every mode and corner | at least 0 | met; worst hold +0.020 ns at the fast corner (a bank 0 address register to its SRAM) | signoff-8 |
+| Cycles between `llr_last` of consecutive carriers | at most 1,250 | 1,193 (virus run), RTL and final netlist | signoff-8 |
+| Slot's last sample to carrier 11's `llr_last` | at most 17,500 cycles | 14,619 | signoff-8 |
+| Sample port input delay / hold | 9 ns / 2 ns of 20 ns | met at every corner; worst setup +8.065 ns, hold +1.176 ns | signoff-8 |
+| LLR port output delay against `llr_clk`, receiver hold 0 ns | 5 ns / 0 ns | met; worst setup +0.491 ns (slow), hold +0.644 ns (fast) | signoff-8 |
+| TAP budgets | 40 ns | met; worst `tdo` +1.672 ns, input hold +0.086 ns | signoff-8 |
+| Slew, load and fanout at every corner | Liberty and SDC limits | met | signoff-8 |
+| Clock insertion, pad to register, slow corner | at most 3.5 ns | `clk` 2.683 ns, `smp_clk` 2.032 ns | `tools/clock_insertion.tcl` on signoff-8's layout |
+| Clock skew, slow corner | at most 0.6 ns | `clk` 0.495 ns, `smp_clk` 0.581 ns | same |
+| Port register skew (sign-off's clock check) | 0.5 ns from the port registers' mean | `clk` 0.214 ns (`llr_data[26]`), `smp_clk` 0.299 ns of its 0.6 ns | signoff-8 |
 | Core utilization, macros included | 52% at RTL freeze | 52.8% placed, 53.7% final (fill and diodes left out) | floorplan checks |
-| Static IR drop at the virus power | 1.6% (2% at 1.25 times the virus power) | VDD 3.67 mV (0.306%), VSS 3.65 mV (0.304%), fed from the twelve core pads; 0.382% at 1.25 times the load; maps below | signoff-5 |
-| Virus power against sustained workload, final netlist | at least 1.2 times | 1.347 (virus 49.240 mW, workload 36.546 mW of core power, typical corner, extracted parasitics) | `tools/power_ratio.py` on signoff-5's layout |
-| Memory BIST on every macro, final netlist | passes | passes (`test=mbist` in sign-off's gate-level run of the final netlist) | signoff-5 |
-| Scan shift through every chain | 20 chains, all shift | 20 of 20 (lengths 260 to 261, and 384 for `smp_clk`) | `tools/scan_shift.py` on signoff-5's netlist |
-| Control outputs known after reset, four-state | none unknown | none, RTL and final netlist | `tools/reset_xcheck.py` on signoff-5's netlist |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | `tools/tm2_spacing.py` on signoff-5's GDS |
-| Signal and clock wiring layers | Metal1 to Metal5 | no wire or via above Metal5 | `tools/signal_layers.tcl` on signoff-5's layout |
-| Antennas | no violation | none | signoff-5 |
-| DRC, the kit's deck with density | no marker | not finished: two of six extra-rule parts found no marker, the rest were running at the end of the session | signoff-5 |
-| LVS | every pin and device | 24 of 24 items pass (opens, shorts, ports, devices) | signoff-5 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) | signoff-5 |
-| Coverage | 90% of lines and branches | 97.6% of lines, 95.5% of branches | signoff-5 |
+| Static IR drop at the virus power | 1.6% (2% at 1.25 times the virus power) | VDD 3.66 mV (0.305%), VSS 3.53 mV (0.294%), fed from the twelve core pads; 0.381% at 1.25 times the load; maps below | signoff-8 |
+| Virus power against sustained workload, final netlist | at least 1.2 times | 1.350 (virus 48.993 mW, workload 36.295 mW of core power, typical corner, extracted parasitics) | `tools/power_ratio.py` on signoff-8's layout |
+| Memory BIST on every macro, final netlist | passes | passes (`test=mbist` in sign-off's gate-level run of the final netlist) | signoff-8 |
+| Scan shift through every chain | 20 chains, all shift | 20 of 20 (lengths 260 to 261, and 384 for `smp_clk`) | `tools/scan_shift.py` on signoff-8's netlist |
+| Control outputs known after reset, four-state | none unknown | none, RTL and final netlist | `tools/reset_xcheck.py` on signoff-8's netlist |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | `tools/tm2_spacing.py` on signoff-8's GDS |
+| Signal and clock wiring layers | Metal1 to Metal5 | no wire or via above Metal5 | `tools/signal_layers.tcl` on signoff-8's layout |
+| Antennas | no violation | none | signoff-8 |
+| DRC, the kit's deck with density | no marker | no counted marker (863 rules and density); the markers where a bond pad meets its I/O cell lie inside the kit's pad cells | signoff-8 |
+| LVS | every pin and device | 24 of 24 items pass (opens, shorts, ports, devices) | signoff-8 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) | signoff-8 |
+| Coverage | 90% of lines and branches | 97.6% of lines, 95.5% of branches | signoff-8 |
 | Synthesized size | the specification's 40,150 cells, ceiling 60,000 | 40,148 logic cells in unit synthesis (`runs/cell_count.rst`) | Yosys unit synthesis |
 | Die | 15.55 to 15.56 mm2 | 3,944 x 3,944 um, 15.555 mm2 | floorplan |
 
-Run signoff-5 is `signoff run signoff/camborne_demod.toml` with every check
-on the layout that `make build/flow/6_final.gds` built from commit `5640e8d`
-(the flow scripts and RTL of that commit). Later commits change documents,
-records and checks, reword a comment in the antenna rounds, and take the
-clock split out of the ECO, which split nothing in this run. The project's scripts ran on the same layout.
-Signoff-4's figures are those of the previous floorplan, where the two
-estimate macros stood 400 um apart.
+The layout of run signoff-8 is signoff-5's routed database (flow scripts and
+RTL of commit `5640e8d`) after the two closing ECO rounds and the final and
+GDS stages of the scripts of commit `4a3542b`. The stages before the closing
+rounds were not run again. Their scripts changed after `5640e8d` only in
+comments and in the ECO's clock split, which is gone and split no net in
+that run (`eco: 0 clock nets split` in both rounds), so the committed
+scripts build the same database (`runs/close-1.rst`). The project's
+scripts ran on the same layout. Figures of earlier runs are in their records
+in `runs/`.
 
 The 2% IR limit applies at 1.25 times the power virus's core power. Static
 drop scales with current, so sign-off holds the drop to 1.6% at the virus's
@@ -69,7 +66,7 @@ own power, with the virus run as the power workload over its processing
 window (`power_from_ns` to `power_to_ns`). A drop of 1.6% of 1.2 V is 19.2 mV
 a rail.
 
-![Static VDD drop at the virus load, run signoff-5: blue no drop, red the worst point (3.67 mV, in the lanes)](doc/ir_vdd.png)
+![Static VDD drop at the virus load, run signoff-8: blue no drop, red the worst point (3.66 mV, in the lanes)](doc/ir_vdd.png)
 
 The maps (`doc/ir_vdd.png`, `doc/ir_vss.png`) are drawn by `tools/ir_map.py`
 from sign-off's voltage tables (`make ir-map SIGNOFF_OUT=...`).
@@ -90,29 +87,25 @@ Closed:
   stitching of twenty chains, spare cells, power grid, placement, clock tree
   with pad buffers, trunk repeaters and a skew step, LLR output offset,
   global and detailed routing with antenna rounds, two ECO rounds on the
-  routed database, a stage that reroutes nets left open, the final stage,
-  the GDS finishing with seal ring and fill, and the hand-off views with
-  their manifest (`flow/`, `Makefile`, `make views`).
-- In sign-off on signoff-5's layout: lock, design, bench, gate-level
-  simulation, coverage, mutants, size, equivalence, RTL match, structure,
-  crossings,
-  placement, macros, grid, routing, antenna, parasitics, power, static IR
-  drop, LVS, corners, constraints, exceptions and SDC.
-- The project's checks: chains, scan shift, four-state reset run, TopMetal2
-  spacing, signal and clock wiring layers, utilization, pinout, and the
-  virus-to-workload power ratio.
+  routed database, a stage that reroutes nets left open, two closing rounds
+  judged on sign-off's own extraction factors, the final stage, the GDS
+  finishing with seal ring and fill, and the hand-off views with their
+  manifest (`flow/`, `Makefile`, `make views`).
+- Sign-off: every check of run signoff-8 passes (`runs/signoff-8.rst`).
+- The project's checks: chains, clock insertion and skew, scan shift,
+  four-state reset run, TopMetal2 spacing, signal and clock wiring layers,
+  utilization, pinout, and the virus-to-workload power ratio.
+- Hand-off: the pinout, the virus-load IR maps and the timing excerpts of
+  signoff-8 are committed, and `make views` writes every view from the
+  signed database.
 
-Open (each in `signoff/pending` with its figure):
-- Hold misses by 0.014 ns on one SRAM data input at the fast corner.
-- Six pins over their slew limit and 14 over their load limit at the slow
-  corner, on long nets that the ECO judges from placement after it changes
-  them (bank 0's SRAM address bus, a lane's decision register).
-- The LLR output registers' clocks: the tree stage gave several of them a
-  repeater chain of their own, which sets the `clk` skew (0.670 ns) and one
-  port register's skew (0.522 ns). The next change is one trunk along the
-  east edge for those registers (`runs/cts-2.rst`).
-- DRC had not finished on this layout when the session ended; two of its
-  six extra-rule parts had found no marker (`runs/signoff-5.rst`).
+Open:
+- Release 1.0: the release run (`signoff run signoff/camborne_demod.toml
+  --release`) on this build, its record, and the release section below.
+- `make signoff` from a clean checkout has not been run in one piece on
+  these scripts. The signed layout was built stage by stage from them, with
+  the stages before the closing rounds taken from signoff-5's build as
+  described above.
 
 Listed but not pending, since the mutant check passes: two survivors of the
 30 mutants and three of the 20 control mutants. From the RTL none changes

@@ -11,6 +11,7 @@ board that departs from them must be checked again.
 The figures in these notes come from run signoff-8, the sign-off of the
 layout that is handed over (the layout of signoff-5 with the two closing ECO
 rounds, runs/close-1.rst), and from the project's scripts on that layout.
+The release run release-1 on the same layout gave the same figures.
 
 Board assumptions
 -----------------
@@ -420,6 +421,8 @@ What was run and what was not
 Item                                             Result on the layout of run signoff-8
 ===============================================  =====================================================
 sign-off, every check                            SIGNOFF PASS
+release run, with the release bars               SIGNOFF PASS (run release-1, every recorded figure
+                                                 matched)
 timing excerpts                                  *Timing of run signoff-8*
 static IR drop at the virus power (estimate)     ``VDD`` 3.66 mV (0.305%), ``VSS`` 3.53 mV (0.294%)
 same, scaled to 1.25 times (estimate)            ``VDD`` 4.57 mV (0.381%), ``VSS`` 4.41 mV (0.367%),
@@ -450,6 +453,6 @@ estimates. The maps below are drawn from the voltage tables of the same run
    1.25 times the load) is at the east edge of the centre column, at 2594,
    2363 um.
 
-Not run: the release run, the clock insertion at the fast corner, a
+Not run: the clock insertion at the fast corner, a
 board-level timing run with the Liberty and SPEF views, ATPG and fault
 coverage, and any simulation of the supply ramp.

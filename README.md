@@ -11,42 +11,43 @@ macros and an IEEE 1149.1 TAP.
 
 ![Routed chip: pad ring, the two bank columns of 2048x64 SRAMs, and the lanes in the centre between the two 256x64 estimate macros](doc/layout.png)
 
-The picture is the routed database of run signoff-8 (`make images`).
+The picture is the routed database that runs signoff-8 and release-1 judged (`make images`).
 
-**Status: signed off.** Run signoff-8, `signoff run
-signoff/camborne_demod.toml --record` with every check, gives SIGNOFF PASS
-on the layout that the flow scripts and RTL of commit `4a3542b` build, and
-every project check passes on it, with `signoff/pending` empty. Release 1.0
-is not declared yet: its release run is the next step.
+**Status: signed off, release 1.0.** The release run release-1,
+`signoff run signoff/camborne_demod.toml --release`, gives SIGNOFF PASS on
+the layout that run signoff-8 signed, with `signoff/pending` empty and every
+figure within its record in `runs/signoff.csv`, and every project check
+passes on that layout. The figures below come from these two runs on commit
+`a1a04e6` (`runs/release-1.rst`, `runs/signoff-8.rst`).
 
 ## Targets and measured figures
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), 0.35 ns setup uncertainty, 5% OCV, extracted max RC | 11.428 ns, setup slack at least 0 | met in every mode and corner; worst +0.491 ns at the `llr_data[31]` port | signoff-8 |
-| Hold, recovery, removal in every mode and corner | at least 0 | met; worst hold +0.020 ns at the fast corner (a bank 0 address register to its SRAM) | signoff-8 |
-| Cycles between `llr_last` of consecutive carriers | at most 1,250 | 1,193 (virus run), RTL and final netlist | signoff-8 |
-| Slot's last sample to carrier 11's `llr_last` | at most 17,500 cycles | 14,619 | signoff-8 |
-| Sample port input delay / hold | 9 ns / 2 ns of 20 ns | met at every corner; worst setup +8.065 ns, hold +1.176 ns | signoff-8 |
-| LLR port output delay against `llr_clk`, receiver hold 0 ns | 5 ns / 0 ns | met; worst setup +0.491 ns (slow), hold +0.644 ns (fast) | signoff-8 |
-| TAP budgets | 40 ns | met; worst `tdo` +1.672 ns, input hold +0.086 ns | signoff-8 |
-| Slew, load and fanout at every corner | Liberty and SDC limits | met | signoff-8 |
+| Core clock at the slow corner (1.08 V, 125 C), 0.35 ns setup uncertainty, 5% OCV, extracted max RC | 11.428 ns, setup slack at least 0 | met in every mode and corner; worst +0.491 ns at the `llr_data[31]` port | release-1 |
+| Hold, recovery, removal in every mode and corner | at least 0 | met; worst hold +0.020 ns at the fast corner (a bank 0 address register to its SRAM) | release-1 |
+| Cycles between `llr_last` of consecutive carriers | at most 1,250 | 1,193 (virus run), RTL and final netlist | release-1 |
+| Slot's last sample to carrier 11's `llr_last` | at most 17,500 cycles | 14,619 | release-1 |
+| Sample port input delay / hold | 9 ns / 2 ns of 20 ns | met at every corner; worst setup +8.065 ns, hold +1.176 ns | release-1 |
+| LLR port output delay against `llr_clk`, receiver hold 0 ns | 5 ns / 0 ns | met; worst setup +0.491 ns (slow), hold +0.644 ns (fast) | release-1 |
+| TAP budgets | 40 ns | met; worst `tdo` +1.672 ns, input hold +0.086 ns | release-1 |
+| Slew, load and fanout at every corner | Liberty and SDC limits | met | release-1 |
 | Clock insertion, pad to register, slow corner | at most 3.5 ns | `clk` 2.683 ns, `smp_clk` 2.032 ns | `tools/clock_insertion.tcl` on signoff-8's layout |
 | Clock skew, slow corner | at most 0.6 ns | `clk` 0.495 ns, `smp_clk` 0.581 ns | same |
-| Port register skew (sign-off's clock check) | 0.5 ns from the port registers' mean | `clk` 0.214 ns (`llr_data[26]`), `smp_clk` 0.299 ns of its 0.6 ns | signoff-8 |
+| Port register skew (sign-off's clock check) | 0.5 ns from the port registers' mean | `clk` 0.214 ns (`llr_data[26]`), `smp_clk` 0.299 ns of its 0.6 ns | release-1 |
 | Core utilization, macros included | 52% at RTL freeze | 52.8% placed, 53.7% final (fill and diodes left out) | floorplan checks |
-| Static IR drop at the virus power | 1.6% (2% at 1.25 times the virus power) | VDD 3.66 mV (0.305%), VSS 3.53 mV (0.294%), fed from the twelve core pads; 0.381% at 1.25 times the load; maps below | signoff-8 |
+| Static IR drop at the virus power | 1.6% (2% at 1.25 times the virus power) | VDD 3.66 mV (0.305%), VSS 3.53 mV (0.294%), fed from the twelve core pads; 0.381% at 1.25 times the load; maps below | release-1 |
 | Virus power against sustained workload, final netlist | at least 1.2 times | 1.350 (virus 48.993 mW, workload 36.295 mW of core power, typical corner, extracted parasitics) | `tools/power_ratio.py` on signoff-8's layout |
-| Memory BIST on every macro, final netlist | passes | passes (`test=mbist` in sign-off's gate-level run of the final netlist) | signoff-8 |
+| Memory BIST on every macro, final netlist | passes | passes (`test=mbist` in sign-off's gate-level run of the final netlist) | release-1 |
 | Scan shift through every chain | 20 chains, all shift | 20 of 20 (lengths 260 to 261, and 384 for `smp_clk`) | `tools/scan_shift.py` on signoff-8's netlist |
 | Control outputs known after reset, four-state | none unknown | none, RTL and final netlist | `tools/reset_xcheck.py` on signoff-8's netlist |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | `tools/tm2_spacing.py` on signoff-8's GDS |
 | Signal and clock wiring layers | Metal1 to Metal5 | no wire or via above Metal5 | `tools/signal_layers.tcl` on signoff-8's layout |
-| Antennas | no violation | none | signoff-8 |
-| DRC, the kit's deck with density | no marker | no counted marker (863 rules and density); the markers where a bond pad meets its I/O cell lie inside the kit's pad cells | signoff-8 |
-| LVS | every pin and device | 24 of 24 items pass (opens, shorts, ports, devices) | signoff-8 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) | signoff-8 |
-| Coverage | 90% of lines and branches | 97.6% of lines, 95.5% of branches | signoff-8 |
+| Antennas | no violation | none | release-1 |
+| DRC, the kit's deck with density | no marker | no counted marker: 591 rules and density in release-1, which leaves out the kit's extra rules at this size, and all 863 with density in signoff-8; the markers where a bond pad meets its I/O cell lie inside the kit's pad cells | release-1, signoff-8 |
+| LVS | every pin and device | 24 of 24 items pass (opens, shorts, ports, devices) | release-1 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%) | release-1 |
+| Coverage | 90% of lines and branches | 97.6% of lines, 95.5% of branches | release-1 |
 | Synthesized size | the specification's 40,150 cells, ceiling 60,000 | 40,148 logic cells in unit synthesis (`runs/cell_count.rst`) | Yosys unit synthesis |
 | Die | 15.55 to 15.56 mm2 | 3,944 x 3,944 um, 15.555 mm2 | floorplan |
 
@@ -91,7 +92,8 @@ Closed:
   judged on sign-off's own extraction factors, the final stage, the GDS
   finishing with seal ring and fill, and the hand-off views with their
   manifest (`flow/`, `Makefile`, `make views`).
-- Sign-off: every check of run signoff-8 passes (`runs/signoff-8.rst`).
+- Sign-off: every check of run signoff-8 passes (`runs/signoff-8.rst`), and
+  so does every check of the release run release-1 (`runs/release-1.rst`).
 - The project's checks: chains, clock insertion and skew, scan shift,
   four-state reset run, TopMetal2 spacing, signal and clock wiring layers,
   utilization, pinout, and the virus-to-workload power ratio.
@@ -100,8 +102,6 @@ Closed:
   signed database.
 
 Open:
-- Release 1.0: the release run (`signoff run signoff/camborne_demod.toml
-  --release`) on this build, its record, and the release section below.
 - `make signoff` from a clean checkout has not been run in one piece on
   these scripts. The signed layout was built stage by stage from them, with
   the stages before the closing rounds taken from signoff-5's build as
@@ -111,6 +111,13 @@ Listed but not pending, since the mutant check passes: two survivors of the
 30 mutants and three of the 20 control mutants. From the RTL none changes
 the pins beyond what the interface specification allows (`tb/README.rst`),
 so no test written from it can catch them.
+
+## Release 1.0
+
+Release 1.0 is commit `a1a04e6`: its RTL, constraints and flow scripts, and
+the layout that they build, which run signoff-8 signed off and the release
+run release-1 passed with the release bars. Later commits change only
+documents and run records.
 
 ## RTL freeze
 

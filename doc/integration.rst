@@ -432,7 +432,8 @@ clock insertion and skew                         above, slow corner only
 memory test, final netlist                       passes (kit's SRAM simulation models)
 scan shift, final netlist                        20 of 20 chains
 hand-off views                                   all fifteen files written by ``make views`` from
-                                                 the run's database
+                                                 the database that a clean checkout rebuilt, equal
+                                                 to the run's (run rebuild-1)
 pinout                                           generated from the same database and compared with
                                                  it by the floorplan check
 ===============================================  =====================================================

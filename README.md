@@ -51,15 +51,15 @@ passes on that layout. The figures below come from these two runs on commit
 | Synthesized size | the specification's 40,150 cells, ceiling 60,000 | 40,148 logic cells in unit synthesis (`runs/cell_count.rst`) | Yosys unit synthesis |
 | Die | 15.55 to 15.56 mm2 | 3,944 x 3,944 um, 15.555 mm2 | floorplan |
 
-The layout of run signoff-8 is signoff-5's routed database (flow scripts and
-RTL of commit `5640e8d`) after the two closing ECO rounds and the final and
-GDS stages of the scripts of commit `4a3542b`. The stages before the closing
-rounds were not run again. Their scripts changed after `5640e8d` only in
-comments and in the ECO's clock split, which is gone and split no net in
-that run (`eco: 0 clock nets split` in both rounds), so the committed
-scripts build the same database (`runs/close-1.rst`). The project's
-scripts ran on the same layout. Figures of earlier runs are in their records
-in `runs/`.
+The layout of runs signoff-8 and release-1 was first built stage by stage:
+signoff-5's routed database (scripts of commit `5640e8d`), then the two
+closing rounds, the final stage and the GDS of the scripts of commit
+`4a3542b`. Run rebuild-1 then rebuilt it with `make signoff` from a clean
+checkout of `a1a04e6` and an empty build folder. Every stage's database,
+the final netlist and the final database equal the signed build's byte for
+byte, the SPEF apart from its date line, and the GDS is the same layout by
+KLayout's `strmcmp` (`runs/rebuild-1.rst`). Figures of earlier runs are in
+their records in `runs/`.
 
 The 2% IR limit applies at 1.25 times the power virus's core power. Static
 drop scales with current, so sign-off holds the drop to 1.6% at the virus's
@@ -98,14 +98,16 @@ Closed:
   four-state reset run, TopMetal2 spacing, signal and clock wiring layers,
   utilization, pinout, and the virus-to-workload power ratio.
 - Hand-off: the pinout, the virus-load IR maps and the timing excerpts of
-  signoff-8 are committed, and `make views` writes every view from the
-  signed database.
+  signoff-8 are committed, and `make views` wrote every view from the
+  database that a clean checkout rebuilt (rebuild-1), which equals the
+  signed one.
 
 Open:
-- `make signoff` from a clean checkout has not been run in one piece on
-  these scripts. The signed layout was built stage by stage from them, with
-  the stages before the closing rounds taken from signoff-5's build as
-  described above.
+- `make signoff` from a clean checkout has not finished in one piece. In
+  rebuild-1 its flow part rebuilt the signed layout exactly in 4 h 52 min
+  at eight threads, and its sign-off part was stopped before a verdict,
+  because a whole run (about 7.5 hours) is longer than the time that was
+  left. The verdicts on that layout are signoff-8's and release-1's.
 
 Listed but not pending, since the mutant check passes: two survivors of the
 30 mutants and three of the 20 control mutants. From the RTL none changes
@@ -116,7 +118,9 @@ so no test written from it can catch them.
 
 Release 1.0 is commit `a1a04e6`: its RTL, constraints and flow scripts, and
 the layout that they build, which run signoff-8 signed off and the release
-run release-1 passed with the release bars. Later commits change only
+run release-1 passed with the release bars. A clean checkout of it
+rebuilds that layout exactly (run rebuild-1), and `make views` there wrote
+every hand-off view from the rebuilt database. Later commits change only
 documents and run records.
 
 ## RTL freeze

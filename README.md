@@ -109,6 +109,10 @@ Open:
   because a whole run (about 7.5 hours) is longer than the time that was
   left. The verdicts on that layout are signoff-8's and release-1's.
 
+Listed as a weakness, not a miss: `smp_clk` skew is 0.581 ns at the slow
+corner, within the specification's 0.6 ns but above the 0.5 ns that the
+clock tree stage aims at (`clk` is at 0.495 ns). The margin is small.
+
 Listed but not pending, since the mutant check passes: two survivors of the
 30 mutants and three of the 20 control mutants. From the RTL none changes
 the pins beyond what the interface specification allows (`tb/README.rst`),

@@ -66,4 +66,6 @@ and is not a check of the project.
 layout: floorplan and chains (53.7% utilization), clock insertion and skew (``clk``
 2.683 ns and 0.495 ns, ``smp_clk`` 2.032 ns and 0.581 ns), scan shift
 (20 of 20 chains), the four-state reset run and TopMetal2 spacing passed,
-with the figures of signoff-8's layout. The power ratio and signal-layer checks were still running when this record was written.
+with the figures of signoff-8's layout, and so did the power ratio (1.350,
+virus 48.993 mW against workload 36.295 mW) and the signal and clock wiring
+layers. Every project check passed (``make -k project-checks`` exit 0).

@@ -46,11 +46,13 @@ Not run
 
 The sign-off part of this ``make signoff`` (``signoff run
 signoff/camborne_demod.toml --record``, then ``make -k project-checks``)
-started when the GDS was written and was stopped before its verdict. A whole
-sign-off run takes about 2.4 hours (signoff-8), and it did not fit in the
-time that was left. Its checks that had finished by then all passed
-(placement, grid, clocks, sdc, exceptions and macros among them). The
-verdicts on this layout are those of signoff-8 and release-1.
+started when the GDS was written and was stopped 42 minutes later, before
+its verdict, because LVS and DRC with the kit's extra rules (about 2 more
+hours in signoff-8) did not fit in the time that was left. By then 25
+checks had passed and none had failed, every check but LVS, DRC and the
+figure checks that follow them. The lock check was not applicable there,
+since the clone had no locked folder beside it. The verdicts on this layout
+are those of signoff-8 and release-1.
 
 Beside it, in the same checkout, ``make views HANDOFF_RUN=release-1`` wrote
 all fourteen hand-off views from the rebuilt database, with a manifest that

@@ -1,5 +1,5 @@
 close-1: the closing ECO rounds on signoff-5's layout
-====================================================
+=====================================================
 
 Sign-off on signoff-5's layout left one hold endpoint, 20 slew and load
 pins and the LLR port registers' skew open, and the project's ``clk`` skew at

@@ -1,5 +1,5 @@
 cts-2: skew built into the clock tree stage
-==========================================
+===========================================
 
 In signoff-4 the ``clk`` skew was 0.719 ns against 0.6 at the slow corner.
 The tree builder had given the root of each SRAM output-register subtree 16

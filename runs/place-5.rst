@@ -1,5 +1,5 @@
 place-5: estimate pair 1,000 um apart, judged at placement and global route
-==========================================================================
+===========================================================================
 
 Signoff-4 missed setup by 0.199 ns on five lane endpoints and broke the
 slow-corner slew limit on 54 pins. The two 256x64 estimate macros stood

@@ -20,4 +20,4 @@ signoff-6,final (first closing round; stopped before DRC and LVS),0.491,0.000,0.
 signoff-7,final (second closing round; stopped after routing: stale pending rows),0.491,0.000,0.020,0,not run,,,signoff-8.rst
 signoff-8,final (two closing rounds; SIGNOFF PASS),0.491,0.000,0.020,0,0,905730,,signoff-8.rst
 release-1,release run on signoff-8's layout (SIGNOFF PASS),0.491,0.000,0.020,0,0,905730,,release-1.rst
-rebuild-1,make signoff from a clean checkout (layout equal to the signed build; sign-off stopped before its verdict),,,,,,905730,,rebuild-1.rst
+rebuild-1,make signoff from a clean checkout (layout equal to the signed build; SIGNOFF PASS and every project check passed),0.491,0.000,0.020,0,0,905730,,rebuild-1.rst

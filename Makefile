@@ -227,6 +227,9 @@ check-constraints-%: $(FLOW_DIR)/3_5_scan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_$* MODE=$*
 
 # project checks on the final layout
+# CHECK_WORK holds their simulation folders and CHECK_DESIGN names the bench, so that the ECO database is checked with its own
+CHECK_WORK ?= build
+CHECK_DESIGN ?= design.json
 # at the slow corner's extraction factor, as sign-off times it
 $(FLOW_DIR)/6_final_slow.spef: $(FLOW_DIR)/6_final.odb flow/scripts/extract_corners.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_corners.tcl RUN_LOG_NAME_STEM=6_extract EXTRACT_DB=6_final.odb
@@ -238,10 +241,10 @@ check-clock: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_slow.spef
 $(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/3_5_scan.odb ;
 
 check-scan: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/scan_chains.txt
-	$(PYTHON_EXE) tools/scan_shift.py $^ --work build/scan/final --jobs 2
+	$(PYTHON_EXE) tools/scan_shift.py $^ --work $(CHECK_WORK)/scan/final --jobs 2
 
 check-xprop: $(FLOW_DIR)/6_final.odb
-	$(PYTHON_EXE) tools/reset_xcheck.py --netlist $< --work build/scan/xprop
+	$(PYTHON_EXE) tools/reset_xcheck.py --netlist $< --work $(CHECK_WORK)/scan/xprop
 
 check-tm2: $(FLOW_DIR)/6_final.gds
 	$(PYTHON_EXE) tools/tm2_spacing.py $<
@@ -251,7 +254,7 @@ test-tm2:
 
 # virus-to-workload core power ratio on the final netlist, with its parasitics
 check-power-ratio: $(FLOW_DIR)/6_final.odb
-	$(PYTHON_EXE) tools/power_ratio.py --odb $(FLOW_DIR)/6_final.odb --spef $(FLOW_DIR)/6_final.spef --work build/power/final
+	$(PYTHON_EXE) tools/power_ratio.py --odb $(FLOW_DIR)/6_final.odb --spef $(FLOW_DIR)/6_final.spef --design $(CHECK_DESIGN) --work $(CHECK_WORK)/power/final
 
 # signal and clock wires and vias on Metal1 to Metal5 only
 check-layers: $(FLOW_DIR)/6_final.odb
@@ -265,12 +268,18 @@ PROJECT_CHECKS = check-floorplan-final check-clock check-scan check-xprop check-
 project-checks: $(PROJECT_CHECKS)
 
 # sign-off
-# the command runs first, and the project's own checks run whatever its verdict
-# a whole run records its figures in runs/signoff.csv
+# The command runs on release 1.0 and on ECO 1 side by side, and the project's own checks run on both databases
+# whatever the verdicts. A whole run records its figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-signoff: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/camborne_demod.toml $(SIGNOFF_FLAGS); status=$$?; \
+signoff: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/synth/1_synth.v $(ECO_DIR)/reports/scan_chains.txt
+	signoff run signoff/camborne_demod.toml $(SIGNOFF_FLAGS) > build/signoff_camborne_demod.log 2>&1 & release=$$!; \
+	signoff run signoff/camborne_demod_eco1.toml $(SIGNOFF_FLAGS) > build/signoff_camborne_demod_eco1.log 2>&1 & eco=$$!; \
+	status=0; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	tail -n 3 build/signoff_camborne_demod.log build/signoff_camborne_demod_eco1.log; \
 	$(MAKE) -k project-checks NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) -k eco1-checks NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
 
 ci-flow: scan check-floorplan check-constraints
@@ -307,3 +316,74 @@ image-place: $(FLOW_DIR)/3_5_scan.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ECO 1
+# release 1.0's sources with the patches of eco/ applied, in the build folder
+ECO_DIR = build/eco1
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.sv)
+
+.PHONY: eco-src
+eco-src: $(ECO_DIR)/src/patched
+
+$(ECO_DIR)/src/patched: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp -r rtl tb model $(ECO_DIR)/src/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR)/src -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	touch $@
+
+# the patched RTL synthesized alone: the netlist that the ECO database must equal
+$(ECO_DIR)/synth/1_synth.v: $(ECO_DIR)/src/patched
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/synth DESIGN_JSON=eco/design.json NUM_CORES=$(NUM_CORES)
+
+# the ECO stage on release 1.0's final database, in a flow folder of its own
+ECO_PATH := $(abspath $(ECO_DIR))
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath eco/design.json) \
+	WORK_HOME=$(ECO_PATH)/orfs FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) FLOW_DIR=$(ECO_PATH) \
+	LOG_DIR=$(ECO_PATH)/logs REPORTS_DIR=$(ECO_PATH)/reports
+ECO_SRAM_LIBS = $(subst $(FLOW_DIR)/,$(ECO_DIR)/,$(SRAM_LIBS))
+
+$(ECO_DIR)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+$(ECO_DIR)/stamps/start.sha: $(FLOW_DIR)/6_final.odb FORCE
+	$(stamp)
+
+$(ECO_DIR)/stamps/eco1.sha: eco/eco1.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO_DIR)/stamps/eco1_final.sha: eco/eco1_final.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+	$(stamp)
+
+.PHONY: eco1 eco1-final
+eco1: $(ECO_DIR)/6_eco.odb
+eco1-final: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/stamps/start.sha $(ECO_DIR)/stamps/eco1.sha | $(ECO_SRAM_LIBS) $(ECO_DIR)/src/patched
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco ECO_START=$(FLOW_PATH)/6_final.odb
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_eco.odb $(ECO_DIR)/stamps/eco1_final.sha
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1_final.tcl RUN_LOG_NAME_STEM=6_final
+
+# seal ring and fill on the ECO database, as on release 1.0's
+$(ECO_DIR)/6_1_merged.gds: $(ECO_DIR)/6_final.odb
+	$(ECO_ORFS) do-gds
+	cp $(ECO_PATH)/orfs/results/ihp-sg13g2/camborne_demod/base/6_1_merged.gds $@
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_1_merged.gds flow/scripts/finish_gds.sh flow/scripts/finish_gds.py
+	PYTHON_EXE=$(PYTHON_EXE) flow/scripts/finish_gds.sh $< $@ $(ECO_DIR)/gds
+
+# the chains are release 1.0's, which the ECO keeps
+$(ECO_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/reports/scan_chains.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# project checks on the ECO database: the same targets with the ECO folder as the flow folder, whose built files are taken as they are
+.PHONY: eco1-checks
+eco1-checks: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/scan_chains.txt
+	$(MAKE) -k project-checks FLOW_DIR=$(ECO_DIR) CHECK_WORK=$(ECO_DIR)/checks CHECK_DESIGN=eco/design.json \
+	  -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds -o $(ECO_DIR)/reports/scan_chains.txt

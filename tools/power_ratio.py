@@ -105,8 +105,7 @@ def netlist_macros(netlist):
 
 # simulation
 
-def build_bench(netlist, work, threads):
-    design = json.loads(need_file(ROOT / "design.json").read_text())
+def build_bench(netlist, design, work, threads):
     bench = design["bench"]
     models = build_models(work)
     sram_dir = KIT / "sg13g2_sram/verilog"
@@ -343,6 +342,7 @@ def main():
     source.add_argument("--odb", help="database to write the netlist from")
     source.add_argument("--netlist", help="Verilog netlist written by OpenROAD")
     parser.add_argument("--spef", help="parasitics of the netlist")
+    parser.add_argument("--design", default="design.json", help="design file that names the bench")
     parser.add_argument("--work", default="build/power/run", help="folder for every file made")
     parser.add_argument("--virus", default="+test=virus", help="plusargs of the power virus")
     parser.add_argument("--workload", default="+test=workload",
@@ -360,10 +360,10 @@ def main():
         else:
             netlist = need_file(ROOT / arguments.netlist)
         spef = need_file(ROOT / arguments.spef) if arguments.spef else None
-        design = json.loads(need_file(ROOT / "design.json").read_text())
+        design = json.loads(need_file(ROOT / arguments.design).read_text())
         period_ns = design["clocks"][0]["period_ns"]
 
-        binary = build_bench(netlist, work, arguments.threads)
+        binary = build_bench(netlist, design, work, arguments.threads)
         runs = {"virus": arguments.virus, "workload": arguments.workload}
         with concurrent.futures.ThreadPoolExecutor(max_workers=min(2, arguments.threads)) as pool:
             futures = {name: pool.submit(measure, name, plusargs, binary, netlist, spef,

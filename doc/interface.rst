@@ -72,7 +72,8 @@ Code   Modulation      Bits per axis and symbol (B)
 3      reserved        none
 =====  ==============  ==============================
 
-A carrier with the reserved code is estimated but gives no LLRs, and sets
+A carrier with the reserved code is estimated but gives no LLRs. It sends
+one marker transfer on the LLR port in its place and sets
 ``STATUS.reserved``.
 
 Samples
@@ -271,14 +272,25 @@ rounding half away from zero.
 LLR port
 --------
 
-LLRs leave carrier by carrier in carrier order 0 to 11, skipping reserved
-carriers. Within a carrier they follow symbol time 1 to 33, then subcarrier 0
+LLRs leave carrier by carrier in carrier order 0 to 11. Within a carrier they follow symbol time 1 to 33, then subcarrier 0
 to 47, skipping pilot positions. Each data symbol gives its B LLRs of yI (L0
 first) and then its B LLRs of yQ. Eight LLRs form a transfer, the first in
 ``llr_data[3:0]`` and the eighth in ``llr_data[31:28]``. A carrier gives 383,
 766 or 1,149 transfers for 4-, 16- and 64-QAM, and ``llr_last`` is high on its
 final transfer only. ``llr_data`` and ``llr_last`` are 0 when ``llr_valid`` is
 low.
+
+A carrier with the reserved code sends exactly one transfer, the marker, in
+its place in carrier order: ``llr_valid`` and ``llr_last`` high and
+``llr_data`` 0. Every complete slot therefore ends twelve carriers on the
+port, and a receiver knows a marker by its length of one transfer. The
+marker leaves after the last transfer of the carrier before it and before
+the first transfer of the carrier after it, however full the LLR FIFO is,
+and this holds for carrier 0, for carrier 11 and for any run of reserved
+carriers up to all twelve. The sequencer skips a reserved carrier only once
+every LLR of the carriers before it has been sent, and the marker leaves two
+``clk`` cycles after the skip. Release 1.0 sends nothing for a reserved
+carrier, so its slots can end fewer than twelve carriers on the port.
 
 There is no back-pressure. The receiver captures on the rising edge of
 ``llr_clk``; the outputs change after that edge and are stable for the next
@@ -288,7 +300,7 @@ The port is idle for at least 8,192 ``clk`` cycles before the first transfer
 of any slot that follows a reset of the core side or a memory test, and never
 as long within a slot. A receiver that frames carriers on ``llr_last`` must
 discard an unfinished carrier after 8,192 idle cycles and take the next
-transfer as the first carrier with LLRs of a new slot.
+transfer as carrier 0 of a new slot. Markers count as carriers in this rule.
 
 Throughput
 ~~~~~~~~~~
@@ -299,16 +311,24 @@ time starts when its estimates are ready and at least 14 cycles after the
 previous carrier's last lane step, and the following ones every 36 cycles, and the lanes never load
 the chip more than in the all-64-QAM power virus. At 64-QAM the LLR port is
 busy in every cycle of a full symbol time. A reserved carrier takes no symbol
-periods, only its estimation (about 300 cycles), so even eleven reserved
-carriers in a row leave the port idle for far less than 8,192 cycles.
+periods, only its estimation (about 300 cycles) and the wait for the LLRs
+before it to leave, so even eleven reserved carriers in a row leave the port
+idle for far less than 8,192 cycles.
+
+The 1,250-cycle limit below applies between consecutive carriers that both
+carry LLRs. The estimation of a carrier starts only when the lanes have
+issued the last step of the carrier two places before it, so a carrier that
+follows a marker starts about 255 cycles later than one that follows a
+carrier with LLRs. Its ``llr_last`` comes at most 1,500 cycles after the
+marker.
 
 ==================================  =============  ==========
 Figure                              Limit          Measured
 ==================================  =============  ==========
 cycles between ``llr_last`` of      1,250          see README
-consecutive carriers
+consecutive carriers with LLRs
 slot's last sample to carrier 11's  17,500         see README
-``llr_last``
+``llr_last`` or marker
 ==================================  =============  ==========
 
 SPI register port
@@ -343,7 +363,7 @@ Registers
 ======  ===============  ======  ======  ============================================================
 Addr    Name             Access  Reset   Fields
 ======  ===============  ======  ======  ============================================================
-0x00    ``ID``           RO      0xCD01
+0x00    ``ID``           RO      0xCD02
 0x01    ``CTRL``         RW      0x0000  [0] ``core_reset``, [1] ``sample_reset``
 0x02    ``STATUS``       RW1C    0x0000  see below
 0x03    ``LLR_SCALE``    RW      0x0007  [3:0] ``shift``
@@ -352,7 +372,8 @@ Addr    Name             Access  Reset   Fields
 0x06    ``BIST``         RO      0x0000  [9:0] macro failed, [14] done, [15] running
 ======  ===============  ======  ======  ============================================================
 
-Other addresses read 0 and ignore writes. Unused bits read 0.
+Other addresses read 0 and ignore writes. Unused bits read 0. ``ID`` reads
+0xCD01 in release 1.0.
 
 ``STATUS`` bits are set by the hardware and cleared by writing 1. A set and a
 clear of one bit in the same cycle leave it set.
@@ -395,7 +416,8 @@ in progress at once. It sets the TAP's instruction register to ``IDCODE``
 (the controller's state is reset only by ``trst_n`` and ``tms``), so a TAP
 left unreset with ``tck`` stopped never holds the chip in ``EXTEST``. A reset of the core side first clears the LLR port's output
 registers synchronously at a transfer boundary, and the logic that feeds them
-one cycle later, so no transfer is ever torn. ``llr_valid`` is low from the
+one cycle later, so no transfer is ever torn. A marker that has not
+left when the reset starts is dropped with the rest of the slot. ``llr_valid`` is low from the
 fourth rising edge of ``clk`` after ``rst_n`` falls (``rst_n`` passes a
 two-stage synchronizer) or the second after a write that sets
 ``core_reset``, until the first transfer of a new slot.
@@ -473,8 +495,8 @@ Instruction    Code      Data register
 =============  ========  ==============================================
 
 Other codes select the bypass register. The instruction register captures
-0001. ``IDCODE`` is 0x1CD3D001 (version 1, part 0xCD3D, manufacturer field 0
-to be assigned). The ``MBIST`` register captures {running, done, failed[9:0]}
+0001. ``IDCODE`` is 0x2CD3D001 (version 2, part 0xCD3D, manufacturer field 0
+to be assigned). Release 1.0 gives version 1, 0x1CD3D001. The ``MBIST`` register captures {running, done, failed[9:0]}
 with failed[0] nearest ``tdo``.
 
 ``test_mode`` stays set after ``SCAN_MODE`` until a TAP reset or ``rst_n``.

@@ -18,6 +18,22 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -start_incremental
 
+# fill cells
+# Release 1.0's closing rounds routed with the fill cells taken out. Routed here with them in place, the router
+# found no access point on pins of nets to be routed again (run eco1-2: a scan input and a spare's input, DRT-1231,
+# with over 3,000 violations in its first pass). The fill cells are therefore taken out for the router and put back
+# after it under their own names and places, but for those under a new cell.
+set fill_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
+foreach entry $fill_cells {
+  odb::dbInst_destroy [$block findInst [lindex $entry 0]]
+}
+puts "eco1: [llength $fill_cells] fill cells taken out for routing"
+
 # cells and nets by name
 # Yosys names a register after its RTL signal and appends its cell type after a dollar sign, and the database escapes bus brackets.
 proc register {name} {
@@ -108,10 +124,10 @@ proc spare_free {inst} {
 }
 
 set taken [dict create]
-proc take_spare {master x y} {
+proc take_spare {master x y {reach 1e12}} {
   global taken
   set best ""
-  set best_distance 1e12
+  set best_distance $reach
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master || [dict exists $taken [$inst getName]] || ![spare_free $inst]} {
       continue
@@ -124,6 +140,9 @@ proc take_spare {master x y} {
     }
   }
   if {$best eq ""} {
+    if {$reach < 1e12} {
+      return ""
+    }
     error "eco1: no free spare $master"
   }
   dict set taken [$best getName] 1
@@ -222,13 +241,31 @@ if {![string match sg13g2_a21o_* [[$drain_gate getMaster] getName]] || [pin_net 
 set drain_stay [gate drain_stay and2_2 [list A [q u_core.u_carrier_seq.state\[3\]] B [pin_net $drain_gate A2]]]
 set holds [lmap entry $holds {expr {[lindex $entry 0] eq "u_core.u_carrier_seq.state\[3\]" ? [lreplace $entry 3 3 $drain_stay] : $entry}}]
 
-# The hold select reaches 28 muxes over a few hundred um, so it is driven through buffers, one for each quarter
-# of the muxes around their centre. The muxes are taken first, each next to its register.
+# Each group holds one mux, so the 28 muxes would reach up to 1.2 mm from their registers, and the sequencer's
+# next-state paths have little slack (run eco1-2: word[2] -0.451 ns at the slow corner through a spare 1,164 um
+# away). A register whose nearest free spare mux lies farther than hold_reach gets a new mux in a free site beside
+# it instead. The hold select reaches the muxes through buffers, one for each quarter of them around their centre.
+set hold_reach 300.0
+set new_cells {}
+proc new_cell {name master x y} {
+  global new_cells
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend new_cells $inst
+  return $inst
+}
+
 set hold_muxes {}
 foreach entry $holds {
   lassign $entry name pin old hold
   lassign [location $pin] x y
-  set inst [take_spare sg13g2_mux2_2 $x $y]
+  set inst [take_spare sg13g2_mux2_2 $x $y $hold_reach]
+  if {$inst eq ""} {
+    set inst [new_cell eco1_mux_[string map {"u_core.u_carrier_seq." "" "[" "_" "]" ""} $name] sg13g2_mux2_2 $x $y]
+  }
   lappend hold_muxes [list $name $pin $old $hold $inst]
 }
 set by_x [lsort -real -index 0 [lmap entry $hold_muxes {concat [location [[lindex $entry 4] getFirstOutput]] [list $entry]}]]
@@ -388,6 +425,32 @@ touch $net_28
 touch $net_29
 puts "eco1: IDCODE bits 28 and 29 exchange cones of [llength $cone_28] and [llength $cone_29] cells"
 
+# new cells
+# Every other cell is locked while the legalizer places the new ones in free sites, and placed again after it.
+if {[llength $new_cells] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set index [lsearch -all -index 1 $patch eco1_mux_*]
+  foreach position $index {
+    lassign [lindex $patch $position] label name master x0 y0 reach
+    lassign [[$block findInst $name] getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set reach [expr {$reach + abs($x - $x0) + abs($y - $y0)}]
+    set patch [lreplace $patch $position $position [list $label $name $master $x $y $reach]]
+  }
+  puts "eco1: [llength $new_cells] new cells placed in free sites"
+}
+
 # tie cells left without a load
 # A tie net whose every input went to the patch would be a net with a driver alone, which the router rejects,
 # so it is removed and its tie cell left with an open output, as the spares' outputs are.
@@ -418,21 +481,6 @@ close $list_file
 puts "eco1: [llength $patch] spare gates used, [dict size $touched] nets touched"
 
 # routing
-# Release 1.0's closing rounds routed with the fill cells taken out. Routed here with them in place, the router
-# found no access point on pins of nets to be routed again (run eco1-2: a scan input and a spare's input, DRT-1231,
-# with over 3,000 violations in its first pass). The fill cells are therefore taken out for the router and put back
-# after it under their own names and places, so that the base layers stay as released.
-set fill_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-  }
-}
-foreach entry $fill_cells {
-  odb::dbInst_destroy [$block findInst [lindex $entry 0]]
-}
-puts "eco1: [llength $fill_cells] fill cells taken out for routing"
-
 # The routed nets keep their wires; every touched net is routed again from its global route.
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -447,17 +495,125 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
 }
 
 detailed_route -output_drc [file join $reports eco1_drc.rpt] -droute_end_iter 64 -verbose 1
-set antennas [check_antennas -report_file [file join $reports eco1_antennas.rpt]]
-puts "eco1: $antennas antenna violations after routing"
 
+# antennas
+# The new nets run up to 1.8 mm, and the router takes their long runs on Metal2 and Metal3, which left up to six
+# times the antenna ratio at gate inputs (run eco1-1). No spare group holds a diode, so each net over the ratio is
+# routed again with its Metal2 and Metal3 guides moved two layers up, the same direction, except in the gcells of
+# its pins, which keep every layer for the via stack: a hop to a higher layer beside each gate input.
+proc antenna_violators {file} {
+  set nets {}
+  set net ""
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set net $name
+    }
+    if {[string match *VIOLATED* $line] && $net ne "" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  close $stream
+  return $nets
+}
+
+proc lift_guides {violators input output} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [lsort -integer [$grid getGridX]]
+  set ys [lsort -integer [$grid getGridY]]
+  set pin_cells [dict create]
+  foreach name $violators {
+    set cells {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set i [lsearch -bisect -integer $xs $x]
+      set j [lsearch -bisect -integer $ys $y]
+      lappend cells [list [lindex $xs $i] [lindex $ys $j] [lindex $xs [expr {$i + 1}]] [lindex $ys [expr {$j + 1}]]]
+    }
+    dict set pin_cells $name $cells
+  }
+  set lift {Metal2 Metal4 Metal3 Metal5}
+  set in [open $input]
+  set out [open $output w]
+  set net ""
+  set lifted 0
+  while {[gets $in line] >= 0} {
+    if {$line eq "("} {
+      puts $out $line
+    } elseif {$line eq ")"} {
+      if {[dict exists $pin_cells $net]} {
+        foreach cell [dict get $pin_cells $net] {
+          foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+            puts $out "$cell $layer"
+          }
+        }
+      }
+      set net ""
+      puts $out $line
+    } elseif {$net eq ""} {
+      set net $line
+      puts $out $line
+    } elseif {[dict exists $pin_cells $net] && [dict exists $lift [lindex $line 4]]} {
+      puts $out "[lrange $line 0 3] [dict get $lift [lindex $line 4]]"
+      incr lifted
+    } else {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  return $lifted
+}
+
+check_antennas -report_file [file join $reports eco1_antennas_routed.rpt]
+set violators [antenna_violators [file join $reports eco1_antennas_routed.rpt]]
+puts "eco1: [llength $violators] nets over the antenna ratio after routing: $violators"
+for {set round 1} {$round <= 2 && [llength $violators] > 0} {incr round} {
+  global_route -start_incremental
+  foreach name $violators {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set guides [file join $reports eco1_guides_$round.txt]
+  write_guides $guides
+  set lifted [lift_guides $violators $guides ${guides}.lifted]
+  read_guides ${guides}.lifted
+  detailed_route -output_drc [file join $reports eco1_drc_$round.rpt] -droute_end_iter 64 -verbose 1
+  check_antennas -report_file [file join $reports eco1_antennas_$round.rpt]
+  set violators [antenna_violators [file join $reports eco1_antennas_$round.rpt]]
+  puts "eco1: antenna round $round, $lifted guides lifted, [llength $violators] nets over the ratio: $violators"
+}
+
+set covered {}
 foreach entry $fill_cells {
   lassign $entry name master_name location orient status
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   $inst setOrient $orient
   $inst setLocation {*}$location
-  $inst setPlacementStatus $status
+  set box [$inst getBBox]
+  foreach cell $new_cells {
+    set other [$cell getBBox]
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      lappend covered $name
+      odb::dbInst_destroy $inst
+      set inst ""
+      break
+    }
+  }
+  if {$inst ne ""} {
+    $inst setPlacementStatus $status
+  }
 }
-puts "eco1: [llength $fill_cells] fill cells put back"
+puts "eco1: [expr {[llength $fill_cells] - [llength $covered]}] fill cells put back, [llength $covered] under new cells left out: $covered"
 global_connect
 if {![design_is_routed]} {
   error "eco1: the design has unrouted nets"

@@ -7,9 +7,20 @@ synth = "build/eco1/synth/1_synth.v"
 odb = "build/eco1/6_final.odb"
 gds = "build/eco1/6_final.gds"
 
-# metal-only change on release 1.0's final database
+# the change on release 1.0's final database
+# Most of the patch is wired on the placed spare gates. The hold muxes that no spare within 300 um could give are
+# new cells in free sites beside their registers (runs/eco1-2.rst), so the base layers are not kept.
 [frozen]
 start = "build/flow/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "ECO 1 is wired on the placed spare gates with Metal1 to Metal5; the cells, the clock tree, the pins and the power grid on the top metals stay as released"
+reason = "ECO 1 wires the spare gates and new hold muxes on Metal1 to Metal5; no cell of release 1.0 moves, and the clock tree, pins and power grid on the top metals stay as released"
+
+# the ECO's own targets: the new hold muxes only, and no cell of release 1.0 moved
+[[goal]]
+figure = "cells_added"
+max = 22
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -269,3 +269,83 @@ one a size, a margin or an open decision.
        electrical checks on the final layout.
      - bench passes with the assertion; on the final layout setup, slew and
        load pass at every corner in signoff-8
+
+ECO 1
+-----
+
+The ECO 1 section of the specification (the reserved-carrier marker of
+release 1.1) was reviewed in the same way against the requirements and the
+released design, by working cases through the sequencer, the credit count,
+the scan chains and the layout. Each fault was checked against the RTL and
+the testbench before it was taken into the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Carrier 4 reserved, carrier 5 coded. Carrier 5's estimation can
+       start only once the lanes have issued carrier 3's last step, so it
+       starts about 255 cycles later than after a carrier with LLRs, and its
+       ``llr_last`` comes about 1,430 cycles after the marker. Counted as
+       consecutive carriers, the marker and carrier 5 break the 1,250-cycle
+       limit of the workload run although nothing became slower.
+     - serious
+     - The 1,250-cycle limit applies between consecutive carriers that both
+       carry LLRs, as in release 1.0, and the interface specification
+       states the longer gap after a marker (LLR port, throughput).
+     - The ECO bench's workload and virus runs (``carrier_cycles``,
+       ``slot_latency_cycles``) and the directed marker run, which measures
+       the gap from a marker to the next ``llr_last``.
+     - marker gap 1,459 to 1,473 cycles on the RTL; ``carrier_cycles``
+       1,196 (workload) and 1,193 (virus); sign-off's goals in eco1-2
+   * - E2
+     - The marker held in a spare flop. The spare flops are not scan flops
+       and their reset is held off in test mode, so after a shift the flop
+       holds an unknown value that reaches the chained ``llr_valid``,
+       ``llr_last`` and credit registers, and faults on the marker gates are
+       never detected. The floorplan check leaves spare flops out of its
+       full-scan count, so it would still pass.
+     - serious
+     - No flop is added. The marker is sent from the registered skip
+       (``status_reserved``), which is on a scan chain; the skip of a
+       reserved carrier waits until the credit count is zero, so every LLR
+       in flight has left, and the skip takes the marker's 8 LLRs of
+       credit.
+     - Scan shift on the ECO database with the 20 chains at release 1.0's
+       lengths; sign-off's ``frozen`` check (no cell added, placement and
+       base layers unchanged).
+     - no flop added; 20 chains at 260 to 384 shift on the ECO database in
+       eco1-2
+   * - E3
+     - A spare flop joined to the nearest ``clk`` leaf. Leaves are built
+       with eight sinks, the kit's fanout limit, so a ninth load fails the
+       fanout check, a leaf under a clock gate loses the marker while the
+       gate is off, and a centre leaf arrives up to 0.65 ns early and takes
+       the ``clk`` skew past 0.6 ns.
+     - minor
+     - Removed with E2: no flop joins the tree.
+     - Clock insertion and skew on the ECO database; sign-off's fanout and
+       ``frozen`` clock-tree checks.
+     - ``clk`` 2.693 ns and 0.505 ns, ``smp_clk`` 2.032 ns and 0.581 ns; the
+       tree unchanged (eco1-2)
+   * - E4
+     - The new nets run from the spare groups in the centre to the LLR
+       output registers in the east strip, 1.5 mm or more. The flow mends
+       antennas with diodes (close-1 added 50 for 87 rerouted nets), no
+       spare group holds a diode, and a new cell breaks the base-layer part
+       of the ``frozen`` check.
+     - minor
+     - The ECO stage checks the antennas of the nets it routed and mends
+       them by a hop to a higher layer beside the gate input. A diode that
+       is still needed is a named exception of the ``frozen`` check with
+       its reason.
+     - Sign-off's ``antenna`` and ``frozen`` checks of the ECO
+       configuration.
+     - open: two marker nets over the ratio after two rounds (eco1-2)

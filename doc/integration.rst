@@ -368,6 +368,44 @@ Group  x       y       Group  x       y       Group  x       y
 Sign-off's structure and equivalence checks passed with the spares in place
 in run signoff-8, and sign-off needs no setting for them.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, made on release 1.0's final layout.
+For the channel decoder, a carrier with the reserved code now sends one
+marker transfer in its place (``llr_valid`` and ``llr_last`` high,
+``llr_data`` 0), so every complete slot ends twelve carriers on the port and
+a decoder that counts ``llr_last`` keeps the carrier index. A marker is the
+only carrier of one transfer; a carrier with LLRs has at least 383. After a
+marker, the next carrier's ``llr_last`` comes up to 1,500 ``clk`` cycles
+later, against 1,250 between carriers that both carry LLRs. Software tells
+the releases apart by ``ID`` (0xCD02, release 1.0 0xCD01) and the tester by
+the IDCODE version (0x2CD3D001, release 1.0 0x1CD3D001). Pins, pin order,
+outline, clock tree and power grid are those of release 1.0.
+
+ECO 1 used 49 spare gates of groups 2, 3, 4, 5, 7, 8, 9, 10, 14, 31 and 36,
+and added 22 ``sg13g2_mux2_2`` cells beside the sequencer's registers, where
+no spare mux lay within 300 um (``runs/eco1-2.rst``):
+
+===================  ====  =====
+Cell                 Used  Left
+===================  ====  =====
+``sg13g2_nand2_2``   9     73
+``sg13g2_nor2_2``    14    68
+``sg13g2_inv_4``     3     79
+``sg13g2_buf_4``     4     37
+``sg13g2_and2_2``    8     33
+``sg13g2_mux2_2``    8     33
+``sg13g2_a21oi_2``   0     41
+``sg13g2_o21ai_1``   0     41
+``sg13g2_xor2_1``    3     38
+``sg13g2_dfrbp_1``   0     41
+===================  ====  =====
+
+Group 0 is not used, because the router found no access point on one of its
+pins when its tie net was routed again. Three tie cells whose every load
+went to the patch have an open output.
+
 Hand-off views
 --------------
 

@@ -303,8 +303,9 @@ the testbench before it was taken into the specification.
      - The ECO bench's workload and virus runs (``carrier_cycles``,
        ``slot_latency_cycles``) and the directed marker run, which measures
        the gap from a marker to the next ``llr_last``.
-     - marker gap 1,459 to 1,473 cycles on the RTL; ``carrier_cycles``
-       1,196 (workload) and 1,193 (virus); sign-off's goals in eco1-2
+     - marker gap 1,473 cycles at most; ``carrier_cycles`` 1,196
+       (workload) and 1,193 (virus), in eco1-2's bench; its goals check
+       had not reported
    * - E2
      - The marker held in a spare flop. The spare flops are not scan flops
        and their reset is held off in test mode, so after a shift the flop

@@ -21,3 +21,5 @@ signoff-7,final (second closing round; stopped after routing: stale pending rows
 signoff-8,final (two closing rounds; SIGNOFF PASS),0.491,0.000,0.020,0,0,905730,,signoff-8.rst
 release-1,release run on signoff-8's layout (SIGNOFF PASS),0.491,0.000,0.020,0,0,905730,,release-1.rst
 rebuild-1,make signoff from a clean checkout (layout equal to the signed build; SIGNOFF PASS and every project check passed),0.491,0.000,0.020,0,0,905730,,rebuild-1.rst
+eco1-1,ECO 1 mapping attempts (equivalence on unrouted patched databases; routing traps),,,,,,,,eco1-1.rst
+eco1-2,ECO 1 routed on release 1.0's layout (sign-off open: antenna 2 nets; fanout 3 pins; DRC not finished),0.491,0.000,0.017,0,not finished,,,eco1-2.rst

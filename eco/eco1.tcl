@@ -161,6 +161,60 @@ proc touch {net} {
   }
 }
 
+# new cells, placed later by the legalizer
+set new_cells {}
+proc new_cell {name master x y} {
+  global new_cells
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend new_cells $inst
+  return $inst
+}
+
+# room for a load
+# The kit's cells allow eight loads. A net that already has eight (antenna diodes aside) gets a new buffer beside
+# its driver, which takes over one scan input or, if there is none, one other load, and the new load goes on the
+# buffer (run eco1-2: three register outputs at nine).
+set fanout_buffers 0
+proc gate_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc room {net} {
+  global fanout_buffers
+  set loads [gate_loads $net]
+  if {[llength $loads] < 8} {
+    return $net
+  }
+  set moved [lindex $loads end]
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set moved $iterm
+    }
+  }
+  lassign [location [driver $net]] x y
+  set buffer [new_cell eco1_fanout_buf_$fanout_buffers sg13g2_buf_2 $x $y]
+  set output [odb::dbNet_create [ord::get_db_block] eco1_fanout_$fanout_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer getFirstOutput] connect $output
+  touch [$moved getNet]
+  $moved disconnect
+  $moved connect $output
+  touch $output
+  incr fanout_buffers
+  puts "eco1: [$net getName] has [llength $loads] loads: [$buffer getName] takes [[$moved getInst] getName]/[[$moved getMTerm] getName] and the new load"
+  return $output
+}
+
 proc gate {label master inputs {loads {}}} {
   global patch
   set points {}
@@ -180,6 +234,7 @@ proc gate {label master inputs {loads {}}} {
     set iterm [$inst findITerm $pin]
     touch [$iterm getNet]
     $iterm disconnect
+    set net [room $net]
     $iterm connect $net
     touch $net
   }
@@ -246,17 +301,6 @@ set holds [lmap entry $holds {expr {[lindex $entry 0] eq "u_core.u_carrier_seq.s
 # away). A register whose nearest free spare mux lies farther than hold_reach gets a new mux in a free site beside
 # it instead. The hold select reaches the muxes through buffers, one for each quarter of them around their centre.
 set hold_reach 300.0
-set new_cells {}
-proc new_cell {name master x y} {
-  global new_cells
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  lappend new_cells $inst
-  return $inst
-}
 
 set hold_muxes {}
 foreach entry $holds {
@@ -296,6 +340,7 @@ foreach members $quarters {
       set iterm [$inst findITerm $input]
       touch [$iterm getNet]
       $iterm disconnect
+      set net [room $net]
       $iterm connect $net
       touch $net
     }
@@ -478,7 +523,7 @@ foreach entry $patch {
   puts $list_file [format "%-22s %-14s %-10s %9.1f %9.1f %9.1f" {*}$entry]
 }
 close $list_file
-puts "eco1: [llength $patch] spare gates used, [dict size $touched] nets touched"
+puts "eco1: [llength $patch] gates in the patch, [llength $new_cells] of the cells new, [dict size $touched] nets touched"
 
 # routing
 # The routed nets keep their wires; every touched net is routed again from its global route.
@@ -591,6 +636,43 @@ for {set round 1} {$round <= 2 && [llength $violators] > 0} {incr round} {
   check_antennas -report_file [file join $reports eco1_antennas_$round.rpt]
   set violators [antenna_violators [file join $reports eco1_antennas_$round.rpt]]
   puts "eco1: antenna round $round, $lifted guides lifted, [llength $violators] nets over the ratio: $violators"
+}
+
+# A net still over the ratio gets a diode beside its gate input, a new cell (run eco1-2: the two marker nets on
+# Metal4 after both rounds). Every other cell is locked, so that the diode takes a free site and nothing moves.
+if {[llength $violators] > 0} {
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas -ratio_margin 10
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend diodes [$inst getName]
+      lappend new_cells $inst
+    }
+  }
+  global_route -start_incremental
+  foreach name $violators {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports eco1_drc_diodes.rpt] -droute_end_iter 64 -verbose 1
+  check_antennas -report_file [file join $reports eco1_antennas_diodes.rpt]
+  set violators [antenna_violators [file join $reports eco1_antennas_diodes.rpt]]
+  puts "eco1: [llength $diodes] diodes added: $diodes; [llength $violators] nets over the ratio: $violators"
 }
 
 set covered {}

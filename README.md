@@ -13,9 +13,10 @@ macros and an IEEE 1149.1 TAP.
 
 The picture is the routed database that runs signoff-8 and release-1 judged (`make images`).
 
-**Status: signed off, release 1.0.** The release run release-1,
+**Status: release 1.0 signed off; release 1.1 (ECO 1) not yet signed
+off.** The release run release-1,
 `signoff run signoff/camborne_demod.toml --release`, gives SIGNOFF PASS on
-the layout that run signoff-8 signed, with `signoff/pending` empty and every
+the layout that run signoff-8 signed, with no pending row and every
 figure within its record in `runs/signoff.csv`, and every project check
 passes on that layout. `make signoff` on a clean checkout rebuilds that
 layout exactly and gives SIGNOFF PASS, with every project check passing
@@ -23,7 +24,15 @@ layout exactly and gives SIGNOFF PASS, with every project check passing
 signoff-8 on commit `a1a04e6` (`runs/release-1.rst`, `runs/signoff-8.rst`),
 and rebuild-1 gave the same.
 
+ECO 1 adds the reserved-carrier marker, `ID` 0xCD02 and IDCODE version 2
+to release 1.0's layout (`doc/interface.rst`, `doc/integration.rst`). Its
+database is built and checked (run eco1-2, commit `5efe7c2`), and sign-off
+of its configuration `camborne_demod_eco1` is open on the items listed in
+`signoff/pending` and under "Release 1.1" below.
+
 ## Targets and measured figures
+
+Release 1.0:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,6 +63,28 @@ and rebuild-1 gave the same.
 | Synthesized size | the specification's 40,150 cells, ceiling 60,000 | 40,148 logic cells in unit synthesis (`runs/cell_count.rst`) | Yosys unit synthesis |
 | Die | 15.55 to 15.56 mm2 | 3,944 x 3,944 um, 15.555 mm2 | floorplan |
 
+Release 1.1 (ECO 1), run eco1-2 on the ECO database of commit `5efe7c2`
+(sign-off of `camborne_demod_eco1` and `make eco1-checks`):
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at the slow corner, every mode | slack at least 0 | met; worst +0.491 ns at the `llr_data[31]` port, +1.453 ns inside | eco1-2 |
+| Hold, recovery, removal | at least 0 | met; worst hold +0.017 ns (a bank 0 address register to its SRAM) | eco1-2 |
+| Cycles between `llr_last` of consecutive carriers with LLRs | at most 1,250 | 1,193 (virus), 1,196 (workload) | eco1-2 |
+| A marker to the next carrier's `llr_last` | at most 1,500, stated in the interface specification | 1,473 (marker run) | eco1-2 |
+| Slot's last sample to carrier 11's `llr_last` or marker | at most 17,500 cycles | 14,619 | eco1-2 |
+| Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.693 / 0.505 ns, `smp_clk` 2.032 / 0.581 ns | `make eco1-checks` in eco1-2 |
+| Scan shift | 20 chains at release 1.0's lengths | 20 of 20, lengths 260 to 384 | same |
+| Equivalence with the patched RTL's synthesis | every register | 6 of 6 items | eco1-2 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree, top metals | unchanged | unchanged; 22 cells added, none moved | eco1-2 |
+| Memory BIST and every bench run on the final netlist | passes | 24 of 24 gate-level items | eco1-2 |
+| Antennas | no violation | 2 nets over: 280.12 and 286.81 against 200 | eco1-2 |
+| Fanout | 8 | 9 on three register outputs | eco1-2 |
+| Static IR drop at the virus power | 1.6% | VDD 3.66 mV (0.30%), VSS 3.53 mV | eco1-2 |
+| Virus power against the workload, final netlist | at least 1.2 times | 1.350 (49.027 mW against 36.315 mW) | `make eco1-checks` in eco1-2 |
+| Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | 28 of 30, 17 of 20; 97.6% of lines, 95.5% of branches; 6 of 6 | eco1-2 |
+| DRC, LVS | no marker, every pin and device | LVS 24 of 24 items; DRC not finished when this commit was made (extra-rule parts 1 to 3 found no marker, the rest were running) | eco1-2 |
+
 The layout of runs signoff-8 and release-1 was first built stage by stage:
 signoff-5's routed database (scripts of commit `5640e8d`), then the two
 closing rounds, the final stage and the GDS of the scripts of commit
@@ -80,6 +111,8 @@ The maps (`doc/ir_vdd.png`, `doc/ir_vss.png`) are drawn by `tools/ir_map.py`
 from sign-off's voltage tables (`make ir-map SIGNOFF_OUT=...`).
 
 ## What is closed and what is open
+
+### Release 1.0
 
 Closed:
 - The interface specification, the specification with its floorplan,
@@ -110,7 +143,8 @@ Closed:
   database that a clean checkout rebuilt (rebuild-1), which equals the
   signed one.
 
-Open: no target and no check. `signoff/pending` is empty.
+Open: no target and no check. `signoff/pending` has no row for
+`camborne_demod`.
 
 A whole `make signoff` from an empty build folder takes about 7.5 hours at
 eight threads (flow 4 h 52 min, sign-off 2 h 25 min, project checks 20
@@ -121,6 +155,50 @@ verdict from a second one in the same checkout.
 Listed as a weakness, not a miss: `smp_clk` skew is 0.581 ns at the slow
 corner, within the specification's 0.6 ns but above the 0.5 ns that the
 clock tree stage aims at (`clk` is at 0.495 ns). The margin is small.
+
+### Release 1.1 (ECO 1)
+
+Closed:
+- The interface specification of release 1.1 beside release 1.0's
+  behaviour, the review rows E1 to E4 (`doc/design_review.rst`) and the
+  integration notes for the marker, `ID`, IDCODE and the spare cells used.
+- The RTL, model and testbench changes as patches in `eco/`, applied to a
+  copy in `build/eco1/src` (`make eco-src`). The patched bench passes all
+  twelve runs on the patched RTL, among them a marker run with directed
+  slots and a reset sweep from a carrier's last transfer to the marker.
+- The ECO stage on release 1.0's final database (`eco/eco1.tcl`, runs
+  eco1-1 and eco1-2): 49 spare gates, 22 new muxes beside the sequencer's
+  registers where no spare lay within 300 um, and two IDCODE cones
+  exchanged. Sign-off's equivalence check finds it equal to the synthesis of
+  the patched RTL, and its `frozen` check finds ports, pins, pin order,
+  outline, placement, clock tree and the top metals unchanged.
+- In run eco1-2 setup and hold pass in every mode and corner, and the
+  project checks pass on the ECO database (clock insertion and skew, scan
+  shift through the 20 chains at release 1.0's lengths, four-state reset
+  run, TopMetal2 spacing, utilization, signal layers).
+
+Open (`signoff/pending`, `runs/eco1-2.rst`):
+- Antennas: two nets of the marker, from its spare muxes 1.8 mm to the
+  LLR output registers, stay over the ratio on Metal4 (280.12 and 286.81
+  against 200) after two rounds of lifted guides.
+- Fanout: three register outputs drive nine loads against eight, each with
+  one new load of the patch.
+- DRC of the ECO database: run eco1-2 was stopped before the kit's deck
+  finished; three of its six extra-rule parts had found no marker.
+- The ECO stage at this commit differs from eco1-2's: a new load that would
+  make nine on a net goes on a new buffer beside the driver, which also
+  takes one scan input, and a net still over the antenna ratio after the
+  two rounds of lifted guides gets a diode, with every other cell locked.
+  Its run (eco1-3, four threads) placed the three buffers, routed clean and
+  had mended three of its five antenna nets in the first round when this
+  commit was made; the diode step has not run yet, and sign-off has not
+  judged that database. Release 1.1 is not declared.
+
+Listed as a weakness: the testbench does not catch the marker sent during a
+core-side reset's first cycle (a probe that drops `port_clear` from the
+marker's condition passes every run), because in zero-delay simulation the
+reset clears the output registers on the same edge. Only the timing of the
+reset, not a test, shows that the condition is needed.
 
 Listed but not pending, since the mutant check passes: two survivors of the
 30 mutants and three of the 20 control mutants. From the RTL none changes
@@ -134,8 +212,14 @@ the layout that they build, which run signoff-8 signed off and the release
 run release-1 passed with the release bars. A clean checkout of it
 rebuilds that layout exactly, `make signoff` there gives SIGNOFF PASS with
 every project check passing (run rebuild-1), and `make views` there wrote
-every hand-off view from the rebuilt database. Later commits change only
-documents and run records.
+every hand-off view from the rebuilt database. Later commits add ECO 1
+beside it (`eco/`, its make targets and sign-off configuration, the
+sign-off settings that both configurations share, and a design option of
+the power-ratio check) and change none of release 1.0's RTL, model, bench,
+constraints or flow scripts. A clean checkout of commit `8dd3e0d`
+synthesized release 1.0 to the same `1_synth.v` and `1_synth.odb`, byte for
+byte, as rebuild-1, and the content stamps of every later stage are those of
+rebuild-1, so `make` redoes none of them.
 
 ## RTL freeze
 
@@ -155,11 +239,14 @@ module (`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing test: `signoff run signoff/camborne_demod.toml --only lock,design,bench,mutants,coverage`, `make ci-flow`, the early sign-off run on the stitched placed database and the floorplan and scan check. It prints `N passed, N failed`. |
+| `bash .ci/run` | The landing test: `signoff run signoff/camborne_demod.toml --only lock,design,bench,mutants,coverage`, `make ci-flow`, the early sign-off run on the stitched placed database, the floorplan and scan check, and ECO 1's lock, design and bench groups on the patched copy (`signoff run signoff/camborne_demod_eco1.toml --only lock,design,bench`). It prints `N passed, N failed`. ECO 1's mutants and coverage run in `make signoff`, in the whole run of its configuration. |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `close`, `final` | The flow's stages, each saving a database under `build/flow/`; a stage is redone when the content of its inputs changes. `eco` runs two rounds of repair on extracted parasitics (`5_3_eco.odb`, `5_4_eco.odb`) and reroutes any net that extraction finds open (`5_5_opens.odb`). `close` runs two closing rounds (`5_6_close.odb`, `5_7_close.odb`) that judge the routed layout on its extraction at sign-off's slow and fast factors and make only the changes that it asks for (`runs/close-1.rst`). |
 | `make build/flow/6_final.gds` | The GDS: the stock merge, then the seal ring and fill (`flow/scripts/finish_gds.sh`). |
 | `make views` | Hand-off views in `build/flow/handoff/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners (one session each), netlist, the SDC of every mode, the scan chain list, and a manifest with the commit and each view's checksum. |
-| `make signoff` | Rebuilds everything to GDS, runs `signoff run signoff/camborne_demod.toml --record` (figures into `runs/signoff.csv`), then the project's own checks (`project-checks`), and fails if any fails. |
+| `make signoff` | Rebuilds release 1.0 to GDS and applies ECO 1, runs `signoff run ... --record` on `signoff/camborne_demod.toml` and `signoff/camborne_demod_eco1.toml` side by side (figures into `runs/signoff.csv`, logs in `build/signoff_*.log`), then the project's own checks on both databases (`project-checks`, `eco1-checks`), and fails if any fails. |
+| `make eco-src`, `make build/eco1/synth/1_synth.v` | Release 1.0's RTL, model and bench with the patches of `eco/` applied, in `build/eco1/src`, and that RTL synthesized alone: the netlist that the ECO database must equal. |
+| `make eco1`, `make eco1-final`, `make build/eco1/6_final.gds` | The ECO stage on release 1.0's `6_final.odb` (`build/eco1/6_eco.odb`, with its patch list in `build/eco1/reports/eco1_patch.txt`), its final views and extraction, and its GDS with seal ring and fill. |
+| `make eco1-checks` | The project's checks on the ECO database, with the patched bench for the power ratio. |
 | `make project-checks` | The project's checks on the final layout: floorplan and chains (`check-floorplan-final`), clock insertion and skew (`check-clock`), scan shift through every chain (`check-scan`), four-state reset run in Icarus (`check-xprop`), TopMetal2 spacing (`check-tm2`), virus-to-workload power ratio (`check-power-ratio`), signal and clock wiring on Metal1 to Metal5 (`check-layers`, seen to fail on bad copies of the database by `make test-layers`). |
 | `make report-llr-port` | LLR port timing one corner at a time after the clock tree. |
 | `make images`, `make image-place` | The layout picture of the final database, and the placed picture of the stitched placement. |
@@ -182,6 +269,7 @@ own clock-slew script runs; sign-off's own clock-slew limit applies.
 | `tests/cases/` | the model's self-test and the bad inputs that each project check is seen to fail on |
 | `constraints/` | SDC by mode, and the flow's own |
 | `flow/` | ORFS configuration and the project's own OpenROAD and KLayout stages |
-| `signoff/` | sign-off configuration, the specification's locked limits, the pending list |
+| `signoff/` | sign-off configurations of release 1.0 and ECO 1 with their shared settings, the specification's locked limits, the pending list |
+| `eco/` | ECO 1: the RTL, model and bench patches, the patched design file, and the ECO stage's scripts |
 | `runs/` | the run table and a record of each decisive run |
 | `tools/` | project checks and the phasor table generator |

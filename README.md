@@ -189,10 +189,11 @@ Open (`signoff/pending`, `runs/eco1-2.rst`):
   make nine on a net goes on a new buffer beside the driver, which also
   takes one scan input, and a net still over the antenna ratio after the
   two rounds of lifted guides gets a diode, with every other cell locked.
-  Its run (eco1-3, four threads) placed the three buffers, routed clean and
-  had mended three of its five antenna nets in the first round when this
-  commit was made; the diode step has not run yet, and sign-off has not
-  judged that database. Release 1.1 is not declared.
+  Its run (eco1-3, four threads, stage log only) placed the three buffers,
+  routed clean, mended three of its five antenna nets with lifted guides
+  and the last two with a diode each (`ANTENNA_451`, `ANTENNA_452`), and
+  ended with no net over the ratio and 27 new cells. Sign-off has not
+  judged that database yet. Release 1.1 is not declared.
 
 Listed as a weakness: the testbench does not catch the marker sent during a
 core-side reset's first cycle (a probe that drops `port_clear` from the

@@ -5,6 +5,8 @@ ifeq ($(HOME),)
 export HOME := $(shell mktemp -d)
 endif
 FLOW_DIR ?= build/flow
+# ECO 1's folder, set here because rules above its section (signoff, views) name files in it
+ECO_DIR = build/eco1
 DESIGN_JSON ?= design.json
 PYTHON_EXE ?= python3
 
@@ -177,7 +179,10 @@ HANDOFF_MODES = func mbist shift capture
 HANDOFF_RUN ?= $(notdir $(FLOW_PATH))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/camborne_demod,.gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt)
-views: $(HANDOFF)/manifest.txt
+# and release 1.1's views (eco1-views below)
+VIEWS_ECO1 ?= 1
+views: $(HANDOFF)/manifest.txt $(if $(VIEWS_ECO1),eco1-views)
+
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) tools/views_manifest.py
 	$(PYTHON_EXE) tools/views_manifest.py --run $(HANDOFF_RUN) --database $(FLOW_DIR)/6_final.odb --output $@ $(HANDOFF_VIEWS)
@@ -318,8 +323,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # ECO 1
-# release 1.0's sources with the patches of eco/ applied, in the build folder
-ECO_DIR = build/eco1
+# release 1.0's sources with the patches of eco/ applied, in the build folder (ECO_DIR, set at the top)
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 
@@ -386,4 +390,11 @@ $(ECO_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/reports/scan_chains.txt
 .PHONY: eco1-checks
 eco1-checks: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/scan_chains.txt
 	$(MAKE) -k project-checks FLOW_DIR=$(ECO_DIR) CHECK_WORK=$(ECO_DIR)/checks CHECK_DESIGN=eco/design.json \
+	  -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds -o $(ECO_DIR)/reports/scan_chains.txt
+
+# release 1.1's hand-off views: the same targets on the ECO folder, whose built files are taken as they are, in build/eco1/handoff
+ECO1_HANDOFF_RUN ?= eco1
+.PHONY: eco1-views
+eco1-views: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/scan_chains.txt
+	$(MAKE) views FLOW_DIR=$(ECO_DIR) DESIGN_JSON=eco/design.json VIEWS_ECO1= HANDOFF_RUN=$(ECO1_HANDOFF_RUN) \
 	  -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds -o $(ECO_DIR)/reports/scan_chains.txt

@@ -298,8 +298,9 @@ ir-map:
 
 # worst paths and port budgets of a sign-off run, from its own timing reports, into the record named after SIGNOFF_RUN
 SIGNOFF_RUN ?= $(notdir $(SIGNOFF_OUT))
+SIGNOFF_CONFIG ?= signoff/camborne_demod.toml
 timing-excerpts:
-	$(PYTHON_EXE) tools/timing_excerpts.py $(SIGNOFF_OUT) --run $(SIGNOFF_RUN) --output runs/timing-$(SIGNOFF_RUN).rst
+	$(PYTHON_EXE) tools/timing_excerpts.py $(SIGNOFF_OUT) --run $(SIGNOFF_RUN) --config $(SIGNOFF_CONFIG) --output runs/timing-$(SIGNOFF_RUN).rst
 
 # the pinout document, generated from the final database, and its comparison seen to fail on a copy with one side changed
 pinout: $(FLOW_DIR)/6_final.odb

@@ -384,8 +384,11 @@ the IDCODE version (0x2CD3D001, release 1.0 0x1CD3D001). Pins, pin order,
 outline, clock tree and power grid are those of release 1.0.
 
 ECO 1 used 49 spare gates of groups 2, 3, 4, 5, 7, 8, 9, 10, 14, 31 and 36,
-and added 22 ``sg13g2_mux2_2`` cells beside the sequencer's registers, where
-no spare mux lay within 300 um (``runs/eco1-2.rst``):
+and placed 27 new cells in free sites (``runs/eco1-3.rst``): 22
+``sg13g2_mux2_2`` beside the sequencer's registers, where no spare mux lay
+within 300 um, three ``sg13g2_buf_2`` beside register outputs that the patch
+would have given a ninth load, and an ``sg13g2_antennanp`` diode beside each
+of the two LLR output registers that the marker drives. The spares left are:
 
 ===================  ====  =====
 Cell                 Used  Left
@@ -409,10 +412,13 @@ went to the patch have an open output.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout to
-``build/flow/handoff/``, with a manifest that names the commit, whether the
-checkout had changes, the run, the source database and each view's size and
-sha256. No view is committed.
+``make views`` writes the views of release 1.0's final layout to
+``build/flow/handoff/`` and those of release 1.1, the ECO database, to
+``build/eco1/handoff/``, each with a manifest that names the commit, whether
+the checkout had changes, the run, the source database and each view's size
+and sha256. The two sets hold the same files, and release 1.1's are written
+by the same scripts from the ECO database and its extraction. No view is
+committed.
 
 ==================================  ==========================================================
 File                                Contents

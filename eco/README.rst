@@ -47,7 +47,7 @@ figure.
 
 The twelve runs took 29.3 s together on the RTL under a loaded machine. The
 bench passes on the synthesized and final netlists in sign-off's gate-level
-runs (run eco1-2). A probe that drops ``port_clear`` from the marker's
+runs (runs eco1-2 and eco1-3). A probe that drops ``port_clear`` from the marker's
 condition passes every run, because in zero-delay simulation the reset
 clears the output registers on the same edge; the README lists it.
 

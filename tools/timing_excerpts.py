@@ -155,6 +155,32 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def load_config(path, seen=()):
+    """The configuration with the files that its include list names, read first: their tables of
+    arrays (corners, modes) are joined, and the file's own keys are read last."""
+    if path in seen:
+        fail(f"{path} includes itself")
+    with open(path, "rb") as stream:
+        own = tomllib.load(stream)
+    merged = {}
+    for included in own.get("include", []):
+        if not os.path.isfile(included):
+            fail(f"{path} includes {included}, which does not exist")
+        for key, value in load_config(included, seen + (path,)).items():
+            if isinstance(value, list) and isinstance(merged.get(key), list):
+                merged[key] = merged[key] + value
+            else:
+                merged[key] = value
+    for key, value in own.items():
+        if key == "include":
+            continue
+        if isinstance(value, list) and isinstance(merged.get(key), list):
+            merged[key] = merged[key] + value
+        else:
+            merged[key] = value
+    return merged
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff_out", help="the run's sign-off output folder")
@@ -164,8 +190,7 @@ def main():
     parser.add_argument("--limits", default="signoff/camborne_demod.limits.toml")
     args = parser.parse_args()
 
-    with open(args.config, "rb") as stream:
-        config = tomllib.load(stream)
+    config = load_config(args.config)
     with open(args.limits, "rb") as stream:
         limits = tomllib.load(stream)
     modes = [mode["name"] for mode in config.get("mode", [])]

@@ -26,9 +26,12 @@ and rebuild-1 gave the same.
 
 ECO 1 adds the reserved-carrier marker, `ID` 0xCD02 and IDCODE version 2
 to release 1.0's layout (`doc/interface.rst`, `doc/integration.rst`). Its
-database is built and checked (run eco1-2, commit `5efe7c2`), and sign-off
-of its configuration `camborne_demod_eco1` is open on the items listed in
-`signoff/pending` and under "Release 1.1" below.
+database was rebuilt from a clean checkout with release 1.0 and checked in
+run eco1-3 (ECO stage of commit `6ceca48`, configuration of `88cd783`):
+every sign-off check that had ended when this commit was made passes, and
+so does every project check. DRC of that database is still open
+(`signoff/pending`), and neither `make signoff` on both configurations nor
+the release run of 1.1 has run yet, so release 1.1 is not declared.
 
 ## Targets and measured figures
 
@@ -63,27 +66,32 @@ Release 1.0:
 | Synthesized size | the specification's 40,150 cells, ceiling 60,000 | 40,148 logic cells in unit synthesis (`runs/cell_count.rst`) | Yosys unit synthesis |
 | Die | 15.55 to 15.56 mm2 | 3,944 x 3,944 um, 15.555 mm2 | floorplan |
 
-Release 1.1 (ECO 1), run eco1-2 on the ECO database of commit `5efe7c2`
-(sign-off of `camborne_demod_eco1` and `make eco1-checks`):
+Release 1.1 (ECO 1), run eco1-3 on the ECO database that a clean clone
+built at commit `88cd783` (`signoff run signoff/camborne_demod_eco1.toml`,
+not a whole run yet, and `make eco1-checks`):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, every mode | slack at least 0 | met; worst +0.491 ns at the `llr_data[31]` port, +1.453 ns inside | eco1-2 |
-| Hold, recovery, removal | at least 0 | met; worst hold +0.017 ns (a bank 0 address register to its SRAM) | eco1-2 |
+| Setup at the slow corner, every mode | slack at least 0 | met; worst +0.491 ns at the `llr_data[31]` port, +1.452 ns inside, +2.125 ns on the ECO's registers (`credit[7]`) | eco1-3 |
+| Hold, recovery, removal | at least 0 | met; worst hold +0.014 ns (a bank 0 address register to its SRAM) | eco1-3 |
 | Cycles between `llr_last` of consecutive carriers with LLRs | at most 1,250 | 1,193 (virus), 1,196 (workload) | eco1-2 |
 | A marker to the next carrier's `llr_last` | at most 1,500, stated in the interface specification | 1,473 (marker run) | eco1-2 |
 | Slot's last sample to carrier 11's `llr_last` or marker | at most 17,500 cycles | 14,619 | eco1-2 |
-| Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.693 / 0.505 ns, `smp_clk` 2.032 / 0.581 ns | `make eco1-checks` in eco1-2 |
+| Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.697 / 0.508 ns, `smp_clk` 2.032 / 0.581 ns | `make eco1-checks` in eco1-3 |
 | Scan shift | 20 chains at release 1.0's lengths | 20 of 20, lengths 260 to 384 | same |
-| Equivalence with the patched RTL's synthesis | every register | 6 of 6 items | eco1-2 |
-| Frozen: ports, pins, pin order, outline, placement, clock tree, top metals | unchanged | unchanged; 22 cells added, none moved | eco1-2 |
-| Memory BIST and every bench run on the final netlist | passes | 24 of 24 gate-level items | eco1-2 |
-| Antennas | no violation | 2 nets over: 280.12 and 286.81 against 200 | eco1-2 |
-| Fanout | 8 | 9 on three register outputs | eco1-2 |
-| Static IR drop at the virus power | 1.6% | VDD 3.66 mV (0.30%), VSS 3.53 mV | eco1-2 |
-| Virus power against the workload, final netlist | at least 1.2 times | 1.350 (49.027 mW against 36.315 mW) | `make eco1-checks` in eco1-2 |
-| Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | 28 of 30, 17 of 20; 97.6% of lines, 95.5% of branches; 6 of 6 | eco1-2 |
-| DRC, LVS | no marker, every pin and device | LVS 24 of 24 items; DRC not finished when this commit was made (extra-rule parts 1 to 3 found no marker, the rest were running) | eco1-2 |
+| Equivalence with the patched RTL's synthesis | every register | 6 of 6 items | eco1-3 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree, top metals, base layers | unchanged but for named new cells | unchanged; 27 new cells (22 muxes, 3 buffers, 2 diodes) and the 136 fill cells under them named as exceptions, none moved | eco1-3 |
+| Memory BIST and every bench run on the final netlist | passes | 24 of 24 gate-level items | eco1-3 |
+| Antennas | no violation | no net over the ratio (diodes on the two marker nets) | eco1-3 |
+| Slew, load and fanout | Liberty and SDC limits, fanout 8 | met | eco1-3 |
+| Static IR drop at the virus power | 1.6% | see eco1-3's record | eco1-3 |
+| Virus power against the workload, final netlist | at least 1.2 times | see eco1-3's record | `make eco1-checks` in eco1-3 |
+| Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | coverage 3 of 3 items; mutants and RTL match see eco1-3's record | eco1-3 |
+| DRC, LVS | no marker, every pin and device | see eco1-3's record | eco1-3 |
+
+The bench figures of the first rows come from eco1-2's sign-off, since
+eco1-3's goals check had not reported; the patched RTL and bench are the
+same in both runs.
 
 The layout of runs signoff-8 and release-1 was first built stage by stage:
 signoff-5's routed database (scripts of commit `5640e8d`), then the two
@@ -146,9 +154,11 @@ Closed:
 Open: no target and no check. `signoff/pending` has no row for
 `camborne_demod`.
 
-A whole `make signoff` from an empty build folder takes about 7.5 hours at
-eight threads (flow 4 h 52 min, sign-off 2 h 25 min, project checks 20
-min). In rebuild-1 the flow came from a first `make signoff` in a clean
+A whole `make signoff` from an empty build folder took about 7.5 hours at
+eight threads on the machine of rebuild-1 (flow 4 h 52 min, sign-off 2 h 25
+min, project checks 20 min); on the machine of rebuild-2 the flow took
+3 h 10 min and the ECO stage with its GDS 38 min. Its recipe calls make, so
+`make -n signoff` starts the sign-off too. In rebuild-1 the flow came from a first `make signoff` in a clean
 checkout, which was stopped 42 minutes into its sign-off part, and the
 verdict from a second one in the same checkout.
 
@@ -172,28 +182,32 @@ Closed:
   exchanged. Sign-off's equivalence check finds it equal to the synthesis of
   the patched RTL, and its `frozen` check finds ports, pins, pin order,
   outline, placement, clock tree and the top metals unchanged.
-- In run eco1-2 setup and hold pass in every mode and corner, and the
-  project checks pass on the ECO database (clock insertion and skew, scan
+- Fanout and antennas (run eco1-3): a new buffer beside the driver takes
+  one scan input where the patch would give a register output a ninth
+  load (three nets), and of the five nets over the antenna ratio after
+  routing, lifted guides mend three and a diode beside the LLR register's
+  D pin each of the two marker nets. Sign-off's `antenna` and
+  `electrical` checks find no miss, and their pending rows are removed.
+- The [frozen] table keeps base layers as well, with every new cell and
+  the fill cells that they displace named as exceptions
+  (`tools/eco_fill_names.py` lists the fill from the stage's log); the
+  check passes with them and fails without them (eco1-3).
+- In run eco1-3 setup and hold pass in every mode and corner, and every
+  project check passes on the ECO database (clock insertion and skew, scan
   shift through the 20 chains at release 1.0's lengths, four-state reset
-  run, TopMetal2 spacing, utilization, signal layers).
+  run, TopMetal2 spacing, utilization, signal layers, power ratio).
+- `make views` also writes release 1.1's hand-off views
+  (`build/eco1/handoff/`); eco1-3 wrote all fourteen with their manifest.
 
-Open (`signoff/pending`, `runs/eco1-2.rst`):
-- Antennas: two nets of the marker, from its spare muxes 1.8 mm to the
-  LLR output registers, stay over the ratio on Metal4 (280.12 and 286.81
-  against 200) after two rounds of lifted guides.
-- Fanout: three register outputs drive nine loads against eight, each with
-  one new load of the patch.
-- DRC of the ECO database: run eco1-2 was stopped before the kit's deck
-  finished; three of its six extra-rule parts had found no marker.
-- The ECO stage at this commit differs from eco1-2's: a new load that would
-  make nine on a net goes on a new buffer beside the driver, which also
-  takes one scan input, and a net still over the antenna ratio after the
-  two rounds of lifted guides gets a diode, with every other cell locked.
-  Its run (eco1-3, four threads, stage log only) placed the three buffers,
-  routed clean, mended three of its five antenna nets with lifted guides
-  and the last two with a diode each (`ANTENNA_451`, `ANTENNA_452`), and
-  ended with no net over the ratio and 27 new cells. Sign-off has not
-  judged that database yet. Release 1.1 is not declared.
+Open (`signoff/pending`, `runs/eco1-3.rst`):
+- DRC of the ECO database: no whole DRC run of the kit's deck on it has
+  ended yet (eco1-2's was stopped; see eco1-3's record for its run).
+- `make signoff` on a clean checkout, both configurations and both sets of
+  project checks: the clone of run rebuild-2 has built both databases, and
+  its sign-off part is the next run (`runs/rebuild-2.rst`). It found and
+  fixed a fault of the Makefile (the `signoff` rule named the ECO files
+  before the ECO folder was set).
+- The release run of 1.1 (`--release`) and the release 1.1 section below.
 
 Listed as a weakness: the testbench does not catch the marker sent during a
 core-side reset's first cycle (a probe that drops `port_clear` from the
@@ -220,7 +234,11 @@ the power-ratio check) and change none of release 1.0's RTL, model, bench,
 constraints or flow scripts. A clean checkout of commit `8dd3e0d`
 synthesized release 1.0 to the same `1_synth.v` and `1_synth.odb`, byte for
 byte, as rebuild-1, and the content stamps of every later stage are those of
-rebuild-1, so `make` redoes none of them.
+rebuild-1, so `make` redoes none of them. On a new machine, whose build
+folder started empty, a clean clone of `6ceca48` rebuilt release 1.0 in
+3 h 10 min at eight threads, with the stage figures of the signed build's
+records (run rebuild-2, whose record lists each stage database's sha256 for
+later comparison).
 
 ## RTL freeze
 
@@ -243,7 +261,7 @@ module (`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `bash .ci/run` | The landing test: `signoff run signoff/camborne_demod.toml --only lock,design,bench,mutants,coverage`, `make ci-flow`, the early sign-off run on the stitched placed database, the floorplan and scan check, and ECO 1's lock, design and bench groups on the patched copy (`signoff run signoff/camborne_demod_eco1.toml --only lock,design,bench`). It prints `N passed, N failed`. ECO 1's mutants and coverage run in `make signoff`, in the whole run of its configuration. |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `close`, `final` | The flow's stages, each saving a database under `build/flow/`; a stage is redone when the content of its inputs changes. `eco` runs two rounds of repair on extracted parasitics (`5_3_eco.odb`, `5_4_eco.odb`) and reroutes any net that extraction finds open (`5_5_opens.odb`). `close` runs two closing rounds (`5_6_close.odb`, `5_7_close.odb`) that judge the routed layout on its extraction at sign-off's slow and fast factors and make only the changes that it asks for (`runs/close-1.rst`). |
 | `make build/flow/6_final.gds` | The GDS: the stock merge, then the seal ring and fill (`flow/scripts/finish_gds.sh`). |
-| `make views` | Hand-off views in `build/flow/handoff/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners (one session each), netlist, the SDC of every mode, the scan chain list, and a manifest with the commit and each view's checksum. |
+| `make views` | Hand-off views of release 1.0 in `build/flow/handoff/` and of release 1.1 (the ECO database) in `build/eco1/handoff/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners (one session each), netlist, the SDC of every mode, the scan chain list, and a manifest with the commit and each view's checksum. `HANDOFF_RUN` and `ECO1_HANDOFF_RUN` name the runs that the two manifests give; `make views VIEWS_ECO1=` writes release 1.0's alone. |
 | `make signoff` | Rebuilds release 1.0 to GDS and applies ECO 1, runs `signoff run ... --record` on `signoff/camborne_demod.toml` and `signoff/camborne_demod_eco1.toml` side by side (figures into `runs/signoff.csv`, logs in `build/signoff_*.log`), then the project's own checks on both databases (`project-checks`, `eco1-checks`), and fails if any fails. |
 | `make eco-src`, `make build/eco1/synth/1_synth.v` | Release 1.0's RTL, model and bench with the patches of `eco/` applied, in `build/eco1/src`, and that RTL synthesized alone: the netlist that the ECO database must equal. |
 | `make eco1`, `make eco1-final`, `make build/eco1/6_final.gds` | The ECO stage on release 1.0's `6_final.odb` (`build/eco1/6_eco.odb`, with its patch list in `build/eco1/reports/eco1_patch.txt`), its final views and extraction, and its GDS with seal ring and fill. |
@@ -252,7 +270,7 @@ module (`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make report-llr-port` | LLR port timing one corner at a time after the clock tree. |
 | `make images`, `make image-place` | The layout picture of the final database, and the placed picture of the stitched placement. |
 | `make pinout`, `make test-pinout` | The pinout document from the final database, and its comparison seen to fail on a changed copy. |
-| `make ir-map`, `make timing-excerpts` | The VDD and VSS drop maps and the timing excerpts of a sign-off run (`SIGNOFF_OUT=...`). |
+| `make ir-map`, `make timing-excerpts` | The VDD and VSS drop maps and the timing excerpts of a sign-off run (`SIGNOFF_OUT=...`, and `SIGNOFF_CONFIG=signoff/camborne_demod_eco1.toml` for a run of ECO 1). |
 
 `build/` is not committed; make it a link to a folder outside the checkout
 if you like, and every result is rebuilt from committed files. The project's

@@ -135,6 +135,10 @@ frozen         pass      10 of 10 items (the table without base layers), 497 s
 gatesim        pass      24 of 24 items, 793 s
 power          pass      5 of 5 items, 814 s
 routing        pass      5 of 5 items, 943 s
+mutants        pass      2 of 2 items (28 of 30 caught, 17 of 20 control; survivors 18 and 25 as in eco1-2), 1,405 s
+ir             pass      2 of 2 items (VDD 3.66 mV, VSS 3.53 mV from the voltage tables), 1,700 s
+rtl            pass      6 of 6 items, 1,958 s
+lvs            pass      24 of 24 items, 3,116 s
 rebuilt        n/a       no [[rebuilt]] view is listed
 =============  ========  =========================================================================================
 
@@ -170,11 +174,13 @@ of the base layers changed.
 Project checks and views
 ------------------------
 
-``make eco1-checks`` on this database: utilization and chains as placed,
+``make eco1-checks`` on this database passed (exit 0): utilization 53.7%
+(fill and diodes left out) and twenty chains,
 clock insertion and skew (above), 20 chains shift at release 1.0's lengths,
 no unknown control output after each reset in the four-state run,
 TopMetal2 spacing with no violation, signal and clock wiring on Metal1 to
-Metal5, and the power ratio (below).
+Metal5, and a virus-to-workload power ratio of 1.350 (core 49.029 mW
+against 36.315 mW, typical corner, extracted parasitics).
 
 ``make eco1-views ECO1_HANDOFF_RUN=eco1-3`` wrote the fourteen hand-off
 views of this database to ``build/eco1/handoff/`` with their manifest, at
@@ -183,3 +189,13 @@ commit ``88cd783``: GDS sha256 ``e7cd2b73...``, netlist ``4d8779e0...``
 
 Not ended
 ---------
+
+``drc`` had not ended when the session stopped the run (00:44 UTC, 63
+minutes in). Its parts that had ended found no marker: density (00:35),
+the front-end part of the main deck (00:41), the wells (00:40), and extra-rule
+parts 1, 2, 3 and 5 (00:19 to 00:34). The back-end part of the main deck and
+extra-rule parts 0 and 4 were still running. ``goals``, ``faults``,
+``levels`` and ``record`` had not reported, so the run gave no verdict. DRC
+stays in ``signoff/pending`` until a whole run ends; the next whole run is
+the sign-off part of ``make signoff`` in rebuild-2's clone.
+

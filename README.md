@@ -28,8 +28,8 @@ ECO 1 adds the reserved-carrier marker, `ID` 0xCD02 and IDCODE version 2
 to release 1.0's layout (`doc/interface.rst`, `doc/integration.rst`). Its
 database was rebuilt from a clean checkout with release 1.0 and checked in
 run eco1-3 (ECO stage of commit `6ceca48`, configuration of `88cd783`):
-every sign-off check that had ended when this commit was made passes, and
-so does every project check. DRC of that database is still open
+every sign-off check that had ended when this commit was made passes (LVS
+among them), and so does every project check. DRC of that database is still open
 (`signoff/pending`), and neither `make signoff` on both configurations nor
 the release run of 1.1 has run yet, so release 1.1 is not declared.
 
@@ -84,10 +84,10 @@ not a whole run yet, and `make eco1-checks`):
 | Memory BIST and every bench run on the final netlist | passes | 24 of 24 gate-level items | eco1-3 |
 | Antennas | no violation | no net over the ratio (diodes on the two marker nets) | eco1-3 |
 | Slew, load and fanout | Liberty and SDC limits, fanout 8 | met | eco1-3 |
-| Static IR drop at the virus power | 1.6% | see eco1-3's record | eco1-3 |
-| Virus power against the workload, final netlist | at least 1.2 times | see eco1-3's record | `make eco1-checks` in eco1-3 |
-| Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | coverage 3 of 3 items; mutants and RTL match see eco1-3's record | eco1-3 |
-| DRC, LVS | no marker, every pin and device | see eco1-3's record | eco1-3 |
+| Static IR drop at the virus power | 1.6% | VDD 3.66 mV (0.30%), VSS 3.53 mV | eco1-3 |
+| Virus power against the workload, final netlist | at least 1.2 times | 1.350 (49.029 mW against 36.315 mW) | `make eco1-checks` in eco1-3 |
+| Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | 28 of 30, 17 of 20; coverage 3 of 3 items; 6 of 6 | eco1-3 |
+| DRC, LVS | no marker, every pin and device | LVS 24 of 24 items; DRC not ended when this commit was made: density, wells, the main deck's front-end part and extra-rule parts 1, 2, 3 and 5 ended with no marker, the main deck's back-end part and extra-rule parts 0 and 4 were running | eco1-3 |
 
 The bench figures of the first rows come from eco1-2's sign-off, since
 eco1-3's goals check had not reported; the patched RTL and bench are the
@@ -201,7 +201,9 @@ Closed:
 
 Open (`signoff/pending`, `runs/eco1-3.rst`):
 - DRC of the ECO database: no whole DRC run of the kit's deck on it has
-  ended yet (eco1-2's was stopped; see eco1-3's record for its run).
+  ended yet. In eco1-3 every part that ended found no marker; the main
+  deck's back-end part and extra-rule parts 0 and 4 had not ended when the
+  run was stopped.
 - `make signoff` on a clean checkout, both configurations and both sets of
   project checks: the clone of run rebuild-2 has built both databases, and
   its sign-off part is the next run (`runs/rebuild-2.rst`). It found and

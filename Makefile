@@ -21,7 +21,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 PLACE_SDC_FILES = $(filter-out constraints/flow_clocked.sdc,$(SDC_FILES))
 VIEW_SCRIPT = flow/scripts/views.tcl
 
-.PHONY: ir-map synth floorplan place scan cts report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco close final views check-clock check-scan check-xprop project-checks signoff ci-flow check-floorplan check-constraints images clean-flow FORCE
+.PHONY: ir-map synth floorplan place scan cts report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco close final views check-clock check-scan check-xprop project-checks signoff signoff-release signoff-eco1 ci-flow check-floorplan check-constraints images clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -273,18 +273,23 @@ PROJECT_CHECKS = check-floorplan-final check-clock check-scan check-xprop check-
 project-checks: $(PROJECT_CHECKS)
 
 # sign-off
-# The command runs on release 1.0 and on ECO 1 side by side, and the project's own checks run on both databases
-# whatever the verdicts. A whole run records its figures in runs/signoff.csv.
+# The two configurations run one after the other: each run holds about 20 GB while it reads the virus activity,
+# and side by side on a 48 GB machine one was killed for want of memory. The project's own checks run on both
+# databases whatever the verdicts. A whole run records its figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 signoff: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/synth/1_synth.v $(ECO_DIR)/reports/scan_chains.txt
-	signoff run signoff/camborne_demod.toml $(SIGNOFF_FLAGS) > build/signoff_camborne_demod.log 2>&1 & release=$$!; \
-	signoff run signoff/camborne_demod_eco1.toml $(SIGNOFF_FLAGS) > build/signoff_camborne_demod_eco1.log 2>&1 & eco=$$!; \
-	status=0; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	tail -n 3 build/signoff_camborne_demod.log build/signoff_camborne_demod_eco1.log; \
-	$(MAKE) -k project-checks NUM_CORES=$(NUM_CORES) || status=1; \
-	$(MAKE) -k eco1-checks NUM_CORES=$(NUM_CORES) || status=1; \
+	$(MAKE) -j1 -k signoff-release signoff-eco1 project-checks eco1-checks NUM_CORES=$(NUM_CORES)
+
+signoff-release: $(FLOW_DIR)/6_final.gds
+	signoff run signoff/camborne_demod.toml $(SIGNOFF_FLAGS) > build/signoff_camborne_demod.log 2>&1; \
+	status=$$?; \
+	tail -n 3 build/signoff_camborne_demod.log; \
+	exit $$status
+
+signoff-eco1: $(ECO_DIR)/6_final.gds $(ECO_DIR)/synth/1_synth.v $(ECO_DIR)/reports/scan_chains.txt
+	signoff run signoff/camborne_demod_eco1.toml $(SIGNOFF_FLAGS) > build/signoff_camborne_demod_eco1.log 2>&1; \
+	status=$$?; \
+	tail -n 3 build/signoff_camborne_demod_eco1.log; \
 	exit $$status
 
 ci-flow: scan check-floorplan check-constraints

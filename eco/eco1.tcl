@@ -696,6 +696,69 @@ foreach entry $fill_cells {
   }
 }
 puts "eco1: [expr {[llength $fill_cells] - [llength $covered]}] fill cells put back, [llength $covered] under new cells left out: $covered"
+
+# gaps beside new cells
+# A new cell narrower than the fill that it displaced leaves empty sites beside it, and an empty site between two
+# cells is a pSD notch under 0.31 um (pSD.b; run eco1-4 found one beside eco1_fanout_buf_0). Each gap gets fill cells.
+# A run of more than eight empty sites is open space that release 1.0 left empty too, beside a macro's halo.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set new_rows {}
+foreach cell $new_cells {
+  dict lappend new_rows [[$cell getBBox] yMin] $cell
+}
+set gap_fill {}
+dict for {y cells} $new_rows {
+  set spans {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax]} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set left [$box xMin]
+    set right [$box xMax]
+    set left_end ""
+    set right_start ""
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$x1 <= $left && ($left_end eq "" || $x1 > $left_end)} {
+        set left_end $x1
+      }
+      if {$x0 >= $right && ($right_start eq "" || $x0 < $right_start)} {
+        set right_start $x0
+      }
+    }
+    if {$left_end eq ""} {
+      set left_end $left
+    }
+    if {$right_start eq ""} {
+      set right_start $right
+    }
+    foreach {start end} [list $left_end $left $right $right_start] {
+      set sites [expr {($end - $start) / $site_width}]
+      if {$sites > 8} {
+        puts "eco1: [$cell getName] faces $sites empty sites, left open as in release 1.0"
+        continue
+      }
+      set x $start
+      while {$sites > 0} {
+        set master [expr {$sites >= 2 ? "sg13g2_fill_2" : "sg13g2_fill_1"}]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco1_fill_[llength $gap_fill]"]
+        $inst setOrient [$cell getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend gap_fill [$inst getName]
+        set width [[$inst getMaster] getWidth]
+        lappend spans [list $x [expr {$x + $width}]]
+        set x [expr {$x + $width}]
+        set sites [expr {$sites - $width / $site_width}]
+      }
+    }
+  }
+}
+puts "eco1: [llength $gap_fill] fill cells in gaps beside new cells: $gap_fill"
 global_connect
 if {![design_is_routed]} {
   error "eco1: the design has unrouted nets"

@@ -70,13 +70,66 @@ even under ``-n``. Those runs were stopped after 30 minutes, before any
 verdict, and the figures that one of them had written into the clone's
 ``runs/signoff.csv`` were restored from git.
 
-ECO 1 and what was not run
---------------------------
+ECO 1
+-----
 
 ``make build/eco1/6_final.gds build/eco1/reports/scan_chains.txt`` in the
 same clone then built ECO 1 on this release 1.0 database (run eco1-3,
-``runs/eco1-3.rst``). The sign-off part of ``make signoff`` (both
-configurations and both sets of project checks) has not run in this clone
-yet: the session had too little time left for it. The next
-``make signoff`` in the same clone finds every stage up to date by content
-and runs only that part.
+``runs/eco1-3.rst``).
+
+The sign-off part
+-----------------
+
+The clone, at commit ``30baba0`` (documents, the Makefile and the pending
+list changed since ``6ceca48``, no stage input), ran ``make signoff`` again
+at 01:00 UTC. Five minutes in, it was brought to ``1e4d7f2``, which empties
+the pending list, since a row over a passing check fails it. Every stage of both databases was found up to date by content, and
+the recipe started the two sign-off runs side by side. The ECO
+configuration's run was killed by the kernel 34 minutes in, while it read
+the virus activity for the power check::
+
+  Out of memory: Killed process 2843 (python3) total-vm:27079204kB, anon-rss:20957104kB
+
+Each run held about 20 GB at that point, and the machine has 48 GB. The
+release 1.0 run went on alone and ended with SIGNOFF PASS::
+
+  PASS  slack        84 of 84 items passed, 464 s
+  PASS  lvs          24 of 24 items passed, 3507 s
+  PASS  drc          3 of 3 items passed, 7888 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS camborne_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are signoff-8's and release-1's: setup +0.491 ns at
+``llr_data[31]``, hold +0.020 ns, IR drop VDD 3.66 mV (0.305%) and VSS
+3.53 mV (0.294%), mutants 28 of 30 and 17 of 20, coverage 97.6% of lines
+and 95.5% of branches, DRC with all 863 of the kit's rules and density
+and no counted marker, LVS 24 of 24 items. The 17 figures written to
+``runs/signoff.csv`` equal the committed ones. The recipe then ran the
+project checks on both databases, and every one passed:
+
+==========================  ===================================  ===================================
+Check                       Release 1.0                          ECO 1
+==========================  ===================================  ===================================
+floorplan and chains        pass, utilization 53.7%              pass, utilization 53.7%
+clock insertion / skew      ``clk`` 2.683 / 0.495 ns,            ``clk`` 2.697 / 0.508 ns,
+                            ``smp_clk`` 2.032 / 0.581 ns         ``smp_clk`` 2.032 / 0.581 ns
+scan shift                  20 of 20 chains                      20 of 20 chains
+four-state reset run        no unknown control output            no unknown control output
+TopMetal2 spacing           0 violations                         0 violations
+power ratio                 1.350 (48.993 / 36.295 mW)           1.350 (49.029 / 36.315 mW)
+signal layers               Metal2 to Metal5                     Metal2 to Metal5
+==========================  ===================================  ===================================
+
+The make ended with an error, since the ECO run had failed. Commit
+``a07635c`` runs the two configurations one after the other
+(``make signoff-release``, then ``make signoff-eco1``, then both sets of
+project checks). In the same clone, brought to that commit,
+``make signoff-eco1`` then ran the ECO configuration's sign-off alone
+(run eco1-4, ``runs/eco1-4.rst``), started when the release 1.0 run had
+only its last DRC part left.
+
+That run passed every check but DRC, which found one pSD.b marker in an
+empty site beside a new buffer of the ECO. So in this clean clone the
+release 1.0 part of ``make signoff`` passed and the ECO part did not, in
+two make commands and not in one. A single ``make signoff`` with the
+recipe of ``a07635c`` has not run yet.

@@ -23,5 +23,6 @@ release-1,release run on signoff-8's layout (SIGNOFF PASS),0.491,0.000,0.020,0,0
 rebuild-1,make signoff from a clean checkout (layout equal to the signed build; SIGNOFF PASS and every project check passed),0.491,0.000,0.020,0,0,905730,,rebuild-1.rst
 eco1-1,ECO 1 mapping attempts (equivalence on unrouted patched databases; routing traps),,,,,,,,eco1-1.rst
 eco1-2,ECO 1 routed on release 1.0's layout (sign-off open: antenna 2 nets; fanout 3 pins; DRC not finished),0.491,0.000,0.017,0,not finished,,,eco1-2.rst
-rebuild-2,release 1.0 rebuilt from a clean checkout on a new machine (stage figures as the signed build's records; sign-off part not run yet),1.460,0.000,0.026,,,,,rebuild-2.rst
+rebuild-2,release 1.0 rebuilt from a clean checkout on a new machine; make signoff: release 1.0 SIGNOFF PASS and every project check passed on both databases (the ECO run was killed for want of memory and ran alone as eco1-4),0.491,0.000,0.020,0,0,905730,,rebuild-2.rst
 eco1-3,ECO 1 with fanout buffers and antenna diodes on the rebuilt layout (antenna and fanout met; frozen with base layers and named exceptions),0.491,0.000,0.014,0,,,,eco1-3.rst
+eco1-4,ECO 1 sign-off in make signoff on a clean clone (every check but DRC: one pSD.b marker in an empty site beside a new buffer),0.491,0.000,0.014,0,1,906208,,eco1-4.rst

@@ -20,18 +20,20 @@ the layout that run signoff-8 signed, with no pending row and every
 figure within its record in `runs/signoff.csv`, and every project check
 passes on that layout. `make signoff` on a clean checkout rebuilds that
 layout exactly and gives SIGNOFF PASS, with every project check passing
-(run rebuild-1, commit `53af8de`). The figures below come from release-1 and
-signoff-8 on commit `a1a04e6` (`runs/release-1.rst`, `runs/signoff-8.rst`),
-and rebuild-1 gave the same.
+(run rebuild-1, commit `53af8de`), and did so again on a new machine
+(run rebuild-2, commit `a07635c`). The figures below come from release-1
+and signoff-8 on commit `a1a04e6` (`runs/release-1.rst`,
+`runs/signoff-8.rst`), and rebuild-1 and rebuild-2 gave the same.
 
 ECO 1 adds the reserved-carrier marker, `ID` 0xCD02 and IDCODE version 2
 to release 1.0's layout (`doc/interface.rst`, `doc/integration.rst`). Its
-database was rebuilt from a clean checkout with release 1.0 and checked in
-run eco1-3 (ECO stage of commit `6ceca48`, configuration of `88cd783`):
-every sign-off check that had ended when this commit was made passes (LVS
-among them), and so does every project check. DRC of that database is still open
-(`signoff/pending`), and neither `make signoff` on both configurations nor
-the release run of 1.1 has run yet, so release 1.1 is not declared.
+database, rebuilt from a clean checkout with release 1.0 (run eco1-3),
+was judged in full by its configuration's part of `make signoff` (run
+eco1-4): every check passes but DRC, which found one pSD.b notch in an
+empty site beside a new buffer, and every project check passes. The ECO
+stage now fills such gaps (commit `0326f59`), but no DRC run has judged the
+database that it builds, so DRC stays in `signoff/pending` and release 1.1
+is not declared.
 
 ## Targets and measured figures
 
@@ -66,32 +68,34 @@ Release 1.0:
 | Synthesized size | the specification's 40,150 cells, ceiling 60,000 | 40,148 logic cells in unit synthesis (`runs/cell_count.rst`) | Yosys unit synthesis |
 | Die | 15.55 to 15.56 mm2 | 3,944 x 3,944 um, 15.555 mm2 | floorplan |
 
-Release 1.1 (ECO 1), run eco1-3 on the ECO database that a clean clone
-built at commit `88cd783` (`signoff run signoff/camborne_demod_eco1.toml`,
-not a whole run yet, and `make eco1-checks`):
+Release 1.1 (ECO 1), runs eco1-3 and eco1-4 on the ECO database that a
+clean clone built at commit `88cd783` (eco1-4 is the whole run of
+`signoff run signoff/camborne_demod_eco1.toml --record` in `make signoff`,
+and `make eco1-checks`). The fix of commit `0326f59` adds 19 fill cells to
+that database and changes nothing else; it has not been judged yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, every mode | slack at least 0 | met; worst +0.491 ns at the `llr_data[31]` port, +1.452 ns inside, +2.125 ns on the ECO's registers (`credit[7]`) | eco1-3 |
-| Hold, recovery, removal | at least 0 | met; worst hold +0.014 ns (a bank 0 address register to its SRAM) | eco1-3 |
-| Cycles between `llr_last` of consecutive carriers with LLRs | at most 1,250 | 1,193 (virus), 1,196 (workload) | eco1-2 |
-| A marker to the next carrier's `llr_last` | at most 1,500, stated in the interface specification | 1,473 (marker run) | eco1-2 |
-| Slot's last sample to carrier 11's `llr_last` or marker | at most 17,500 cycles | 14,619 | eco1-2 |
-| Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.697 / 0.508 ns, `smp_clk` 2.032 / 0.581 ns | `make eco1-checks` in eco1-3 |
+| Setup at the slow corner, every mode | slack at least 0 | met; worst +0.491 ns at the `llr_data[31]` port, +1.452 ns inside, +2.125 ns on the ECO's registers (`credit[7]`) | eco1-4 |
+| Hold, recovery, removal | at least 0 | met; worst hold +0.014 ns (a bank 0 address register to its SRAM) | eco1-4 |
+| Cycles between `llr_last` of consecutive carriers with LLRs | at most 1,250 | 1,193 (virus), 1,196 (workload) | eco1-4 |
+| A marker to the next carrier's `llr_last` | at most 1,500, stated in the interface specification | 1,473 (marker run) | eco1-4 |
+| Slot's last sample to carrier 11's `llr_last` or marker | at most 17,500 cycles | 14,619 | eco1-4 |
+| Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.697 / 0.508 ns, `smp_clk` 2.032 / 0.581 ns | `make eco1-checks` in rebuild-2 |
 | Scan shift | 20 chains at release 1.0's lengths | 20 of 20, lengths 260 to 384 | same |
-| Equivalence with the patched RTL's synthesis | every register | 6 of 6 items | eco1-3 |
-| Frozen: ports, pins, pin order, outline, placement, clock tree, top metals, base layers | unchanged but for named new cells | unchanged; 27 new cells (22 muxes, 3 buffers, 2 diodes) and the 136 fill cells under them named as exceptions, none moved | eco1-3 |
-| Memory BIST and every bench run on the final netlist | passes | 24 of 24 gate-level items | eco1-3 |
-| Antennas | no violation | no net over the ratio (diodes on the two marker nets) | eco1-3 |
-| Slew, load and fanout | Liberty and SDC limits, fanout 8 | met | eco1-3 |
-| Static IR drop at the virus power | 1.6% | VDD 3.66 mV (0.30%), VSS 3.53 mV | eco1-3 |
-| Virus power against the workload, final netlist | at least 1.2 times | 1.350 (49.029 mW against 36.315 mW) | `make eco1-checks` in eco1-3 |
-| Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | 28 of 30, 17 of 20; coverage 3 of 3 items; 6 of 6 | eco1-3 |
-| DRC, LVS | no marker, every pin and device | LVS 24 of 24 items; DRC not ended when this commit was made: density, wells, the main deck's front-end part and extra-rule parts 1, 2, 3 and 5 ended with no marker, the main deck's back-end part and extra-rule parts 0 and 4 were running | eco1-3 |
+| Equivalence with the patched RTL's synthesis | every register | 6 of 6 items | eco1-4 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree, top metals, base layers | unchanged but for named new cells | unchanged; 27 new cells (22 muxes, 3 buffers, 2 diodes) and the 136 fill cells under them named as exceptions, none moved | eco1-4 |
+| Memory BIST and every bench run on the final netlist | passes | 24 of 24 gate-level items | eco1-4 |
+| Antennas | no violation | no net over the ratio (diodes on the two marker nets) | eco1-4 |
+| Slew, load and fanout | Liberty and SDC limits, fanout 8 | met | eco1-4 |
+| Static IR drop at the virus power | 1.6% | VDD 3.66 mV (0.30%), VSS 3.53 mV | eco1-4 |
+| Virus power against the workload, final netlist | at least 1.2 times | 1.350 (49.029 mW against 36.315 mW) | `make eco1-checks` in rebuild-2 |
+| Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | 28 of 30, 17 of 20; coverage 3 of 3 items; 6 of 6 | eco1-4 |
+| DRC, LVS | no marker, every pin and device | LVS 24 of 24 items; DRC with all 863 of the kit's rules and density: one pSD.b marker (an empty site beside `eco1_fanout_buf_0`), fixed in the ECO stage and not yet judged again | eco1-4 |
 
-The bench figures of the first rows come from eco1-2's sign-off, since
-eco1-3's goals check had not reported; the patched RTL and bench are the
-same in both runs.
+The bench figures come from the sign-off's bench and goals checks: the
+longest gap between carriers with LLRs (1,196) is the workload run's, the
+goal figure (1,193) the virus run's.
 
 The layout of runs signoff-8 and release-1 was first built stage by stage:
 signoff-5's routed database (scripts of commit `5640e8d`), then the two
@@ -142,7 +146,8 @@ Closed:
   manifest (`flow/`, `Makefile`, `make views`).
 - Sign-off: every check of run signoff-8 passes (`runs/signoff-8.rst`), and
   so does every check of the release run release-1 (`runs/release-1.rst`)
-  and of `make signoff` on a clean checkout (`runs/rebuild-1.rst`).
+  and of `make signoff` on a clean checkout (`runs/rebuild-1.rst`, and on
+  a new machine `runs/rebuild-2.rst`).
 - The project's checks: chains, clock insertion and skew, scan shift,
   four-state reset run, TopMetal2 spacing, signal and clock wiring layers,
   utilization, pinout, and the virus-to-workload power ratio.
@@ -156,8 +161,11 @@ Open: no target and no check. `signoff/pending` has no row for
 
 A whole `make signoff` from an empty build folder took about 7.5 hours at
 eight threads on the machine of rebuild-1 (flow 4 h 52 min, sign-off 2 h 25
-min, project checks 20 min); on the machine of rebuild-2 the flow took
-3 h 10 min and the ECO stage with its GDS 38 min. Its recipe calls make, so
+min, project checks 20 min). On the machine of rebuild-2 the flow took
+3 h 10 min, the ECO stage with its GDS 38 min, the release 1.0 sign-off
+2 h 11 min, the ECO sign-off 1 h 47 min and both sets of project checks
+45 min, so a whole run there takes about 8 hours with the two sign-off runs
+one after the other. Its recipe calls make, so
 `make -n signoff` starts the sign-off too. In rebuild-1 the flow came from a first `make signoff` in a clean
 checkout, which was stopped 42 minutes into its sign-off part, and the
 verdict from a second one in the same checkout.
@@ -192,24 +200,29 @@ Closed:
   the fill cells that they displace named as exceptions
   (`tools/eco_fill_names.py` lists the fill from the stage's log); the
   check passes with them and fails without them (eco1-3).
-- In run eco1-3 setup and hold pass in every mode and corner, and every
-  project check passes on the ECO database (clock insertion and skew, scan
-  shift through the 20 chains at release 1.0's lengths, four-state reset
-  run, TopMetal2 spacing, utilization, signal layers, power ratio).
+- Every sign-off check but DRC passes in run eco1-4, the ECO
+  configuration's part of `make signoff` in a clean clone (setup, hold,
+  equivalence, gate-level bench, IR, mutants, coverage, frozen and LVS among
+  them), and every project check passes on the ECO database in the same
+  clone (clock insertion and skew, scan shift through the 20 chains at
+  release 1.0's lengths, four-state reset run, TopMetal2 spacing,
+  utilization, signal layers, power ratio).
 - `make views` also writes release 1.1's hand-off views
   (`build/eco1/handoff/`); eco1-3 wrote all fourteen with their manifest.
 
-Open (`signoff/pending`, `runs/eco1-3.rst`):
-- DRC of the ECO database: no whole DRC run of the kit's deck on it has
-  ended yet. In eco1-3 every part that ended found no marker; the main
-  deck's back-end part and extra-rule parts 0 and 4 had not ended when the
-  run was stopped.
-- `make signoff` on a clean checkout, both configurations and both sets of
-  project checks: the clone of run rebuild-2 has built both databases, and
-  its sign-off part is the next run (`runs/rebuild-2.rst`). It found and
-  fixed a fault of the Makefile (the `signoff` rule named the ECO files
-  before the ECO folder was set).
-- The release run of 1.1 (`--release`) and the release 1.1 section below.
+Open (`signoff/pending`, `runs/eco1-4.rst`):
+- DRC of the ECO database. Run eco1-4 found one pSD.b marker, in an empty
+  site that the stage left between `eco1_fanout_buf_0` and a fill cell.
+  The stage now fills each gap of up to eight sites beside a new cell (19
+  one-site gaps, `eco1_fill_*`, named in [frozen]); the database that it
+  builds has not been judged by DRC or by a whole sign-off run yet.
+- A single `make signoff` that passes on a clean checkout. In the clone of
+  run rebuild-2 every part of it has run: the release 1.0 run gave SIGNOFF
+  PASS and both sets of project checks passed in one `make signoff`, whose
+  ECO run was killed for want of memory, and the ECO run then ran alone
+  with `make signoff-eco1` (eco1-4). The recipe now runs the two
+  configurations one after the other (`runs/rebuild-2.rst`).
+- The release run of 1.1 (`--release`) and a release 1.1 section.
 
 Listed as a weakness: the testbench does not catch the marker sent during a
 core-side reset's first cycle (a probe that drops `port_clear` from the
@@ -239,8 +252,9 @@ byte, as rebuild-1, and the content stamps of every later stage are those of
 rebuild-1, so `make` redoes none of them. On a new machine, whose build
 folder started empty, a clean clone of `6ceca48` rebuilt release 1.0 in
 3 h 10 min at eight threads, with the stage figures of the signed build's
-records (run rebuild-2, whose record lists each stage database's sha256 for
-later comparison).
+records, and its `make signoff` gave SIGNOFF PASS on that database with the
+signed figures and every project check passing (run rebuild-2, whose record
+lists each stage database's sha256 for later comparison).
 
 ## RTL freeze
 

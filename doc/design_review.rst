@@ -355,4 +355,6 @@ the testbench before it was taken into the specification.
        of the two marker nets (``ANTENNA_451``, ``ANTENNA_452``); no net
        over the ratio. The diodes, the other new cells and the fill they
        displace are named exceptions of the ``frozen`` check, which keeps
-       base layers and passes (eco1-3, ``--only frozen``)
+       base layers and passes (eco1-3, ``--only frozen``; eco1-4). The
+       one-site fill that now closes the gaps beside the new cells
+       (``eco1_fill_*``, after eco1-4's pSD.b marker) is named too

@@ -388,7 +388,9 @@ and placed 27 new cells in free sites (``runs/eco1-3.rst``): 22
 ``sg13g2_mux2_2`` beside the sequencer's registers, where no spare mux lay
 within 300 um, three ``sg13g2_buf_2`` beside register outputs that the patch
 would have given a ninth load, and an ``sg13g2_antennanp`` diode beside each
-of the two LLR output registers that the marker drives. The spares left are:
+of the two LLR output registers that the marker drives. One-site
+``sg13g2_fill_1`` cells fill the gaps that the new cells leave beside them
+(19, ``runs/eco1-4.rst``). The spares left are:
 
 ===================  ====  =====
 Cell                 Used  Left

@@ -99,10 +99,10 @@ code, the step finds the 19 gaps above and fills each with one
 Not run
 -------
 
-The stage with the fix was started in the same clone at 05:04 UTC. No DRC
-run has judged its database yet, so ``camborne_demod_eco1:drc`` is back in
-``signoff/pending``, and the release run of 1.1 waits for a whole
-``make signoff`` that passes.
+The stage with the fix ran in the same clone as run eco1-5
+(``runs/eco1-5.rst``). No whole DRC run has judged its database yet, so
+``camborne_demod_eco1:drc`` is back in ``signoff/pending``, and the
+release run of 1.1 waits for a whole ``make signoff`` that passes.
 
 Project checks
 --------------

@@ -31,9 +31,10 @@ database, rebuilt from a clean checkout with release 1.0 (run eco1-3),
 was judged in full by its configuration's part of `make signoff` (run
 eco1-4): every check passes but DRC, which found one pSD.b notch in an
 empty site beside a new buffer, and every project check passes. The ECO
-stage now fills such gaps (commit `0326f59`), but no DRC run has judged the
-database that it builds, so DRC stays in `signoff/pending` and release 1.1
-is not declared.
+stage now fills such gaps (commit `0326f59`, run eco1-5), and its `frozen`
+check and every project check pass on the database that it builds, but
+no whole DRC run has judged that database yet, so DRC stays in
+`signoff/pending` and release 1.1 is not declared.
 
 ## Targets and measured figures
 
@@ -71,8 +72,9 @@ Release 1.0:
 Release 1.1 (ECO 1), runs eco1-3 and eco1-4 on the ECO database that a
 clean clone built at commit `88cd783` (eco1-4 is the whole run of
 `signoff run signoff/camborne_demod_eco1.toml --record` in `make signoff`,
-and `make eco1-checks`). The fix of commit `0326f59` adds 19 fill cells to
-that database and changes nothing else; it has not been judged yet.
+and `make eco1-checks`). The fix of commit `0326f59` (run eco1-5) adds 19
+fill cells to that database and changes nothing else; its `frozen` check
+and project checks pass with the same figures, and its DRC is open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -214,8 +216,9 @@ Open (`signoff/pending`, `runs/eco1-4.rst`):
 - DRC of the ECO database. Run eco1-4 found one pSD.b marker, in an empty
   site that the stage left between `eco1_fanout_buf_0` and a fill cell.
   The stage now fills each gap of up to eight sites beside a new cell (19
-  one-site gaps, `eco1_fill_*`, named in [frozen]); the database that it
-  builds has not been judged by DRC or by a whole sign-off run yet.
+  one-site gaps, `eco1_fill_*`, named in [frozen]; run eco1-5); the
+  database that it builds has not been judged by a whole DRC or sign-off
+  run yet.
 - A single `make signoff` that passes on a clean checkout. In the clone of
   run rebuild-2 every part of it has run: the release 1.0 run gave SIGNOFF
   PASS and both sets of project checks passed in one `make signoff`, whose

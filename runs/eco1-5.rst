@@ -50,11 +50,14 @@ build/signoff-eco1-drc`` started at 05:42 UTC::
 182 changes are eco1-4's 163 and the 19 new fill cells, so nothing else
 in the base layers changed.
 
-The DRC part had not ended when the session had to stop the run (06:35
-UTC, 53 minutes in). Extra-rule parts 1, 2, 3 and 5 and density had ended
-with no marker. The main deck, the wells and extra-rule parts 0 and 4
-were still running; part 0 is the one that reported eco1-4's pSD.b marker
-(``extra0.lyrdb``), so the fix is not yet shown by DRC. The
+The DRC part had not ended when the session had to stop the run (06:42
+UTC, an hour in). Every part but one had ended: density, the main deck's
+front-end part, the wells and extra-rule parts 1 to 5 with no marker, and
+the back-end part with the 1,073 ``Pad.fR`` markers where a bond pad
+meets its I/O cell, which eco1-4 and release 1.0 have too and which the
+command does not count (they lie inside the kit's pad cells). Extra-rule
+part 0 was still running. It is the part that reported eco1-4's pSD.b
+marker (``extra0.lyrdb``), so DRC has not yet shown the fix, and the
 ``camborne_demod_eco1:drc`` row stays in ``signoff/pending``.
 
 ``make eco1-checks`` on this database passed (exit 0) with eco1-3's

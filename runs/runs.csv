@@ -26,4 +26,4 @@ eco1-2,ECO 1 routed on release 1.0's layout (sign-off open: antenna 2 nets; fano
 rebuild-2,release 1.0 rebuilt from a clean checkout on a new machine; make signoff: release 1.0 SIGNOFF PASS and every project check passed on both databases (the ECO run was killed for want of memory and ran alone as eco1-4),0.491,0.000,0.020,0,0,905730,,rebuild-2.rst
 eco1-3,ECO 1 with fanout buffers and antenna diodes on the rebuilt layout (antenna and fanout met; frozen with base layers and named exceptions),0.491,0.000,0.014,0,,,,eco1-3.rst
 eco1-4,ECO 1 sign-off in make signoff on a clean clone (every check but DRC: one pSD.b marker in an empty site beside a new buffer),0.491,0.000,0.014,0,1,906208,,eco1-4.rst
-eco1-5,ECO 1 stage again with the one-site gaps beside new cells filled (19 fill cells; frozen and project checks pass; DRC not ended),1.459,0.000,0.029,0,not finished,,,eco1-5.rst
+eco1-5,ECO 1 stage again with the one-site gaps beside new cells filled (19 fill cells; frozen and project checks pass; DRC: every part but extra 0 ended with no counted marker),1.459,0.000,0.029,0,not finished,,,eco1-5.rst

@@ -216,9 +216,10 @@ Open (`signoff/pending`, `runs/eco1-4.rst`):
 - DRC of the ECO database. Run eco1-4 found one pSD.b marker, in an empty
   site that the stage left between `eco1_fanout_buf_0` and a fill cell.
   The stage now fills each gap of up to eight sites beside a new cell (19
-  one-site gaps, `eco1_fill_*`, named in [frozen]; run eco1-5); the
-  database that it builds has not been judged by a whole DRC or sign-off
-  run yet.
+  one-site gaps, `eco1_fill_*`, named in [frozen]; run eco1-5). On the
+  database that it builds every DRC part has ended with no counted marker
+  but extra-rule part 0, the one that found the marker, and no whole
+  sign-off run has judged it yet.
 - A single `make signoff` that passes on a clean checkout. In the clone of
   run rebuild-2 every part of it has run: the release 1.0 run gave SIGNOFF
   PASS and both sets of project checks passed in one `make signoff`, whose

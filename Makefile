@@ -184,7 +184,8 @@ VIEWS_ECO1 ?= 1
 views: $(HANDOFF)/manifest.txt $(if $(VIEWS_ECO1),eco1-views)
 
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) tools/views_manifest.py
+# written on every call, so that it names the run and commit given
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) tools/views_manifest.py FORCE
 	$(PYTHON_EXE) tools/views_manifest.py --run $(HANDOFF_RUN) --database $(FLOW_DIR)/6_final.odb --output $@ $(HANDOFF_VIEWS)
 
 $(HANDOFF)/camborne_demod.gds: $(FLOW_DIR)/6_final.gds
@@ -399,8 +400,12 @@ eco1-checks: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/scan_chains.txt
 	  -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds -o $(ECO_DIR)/reports/scan_chains.txt
 
 # release 1.1's hand-off views: the same targets on the ECO folder, whose built files are taken as they are, in build/eco1/handoff
+# The sub-make takes the database as old (-o), so views of an earlier ECO database would stand: the manifest's database checksum tells them apart.
 ECO1_HANDOFF_RUN ?= eco1
+ECO_HANDOFF = $(ECO_DIR)/handoff
 .PHONY: eco1-views
 eco1-views: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/scan_chains.txt
+	@if [ -d $(ECO_HANDOFF) ] && ! grep -qs "sha256 $$(sha256sum < $(ECO_DIR)/6_final.odb | cut -c1-64)" $(ECO_HANDOFF)/manifest.txt; then \
+	  echo "eco1-views: $(ECO_HANDOFF) holds views of another database, written again"; rm -rf $(ECO_HANDOFF); fi
 	$(MAKE) views FLOW_DIR=$(ECO_DIR) DESIGN_JSON=eco/design.json VIEWS_ECO1= HANDOFF_RUN=$(ECO1_HANDOFF_RUN) \
 	  -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds -o $(ECO_DIR)/reports/scan_chains.txt

@@ -303,9 +303,9 @@ the testbench before it was taken into the specification.
      - The ECO bench's workload and virus runs (``carrier_cycles``,
        ``slot_latency_cycles``) and the directed marker run, which measures
        the gap from a marker to the next ``llr_last``.
-     - marker gap 1,473 cycles at most; ``carrier_cycles`` 1,196
-       (workload) and 1,193 (virus), in eco1-2's bench; its goals check
-       had not reported
+     - closed: marker gap 1,473 cycles at most; ``carrier_cycles`` 1,196
+       (workload) and 1,193 (virus), ``slot_latency_cycles`` 14,619; bench
+       and goals pass in rebuild-3 and release-1.1
    * - E2
      - The marker held in a spare flop. The spare flops are not scan flops
        and their reset is held off in test mode, so after a shift the flop
@@ -324,7 +324,7 @@ the testbench before it was taken into the specification.
        added cell named, none of them a flop).
      - no flop added (the 27 new cells are 22 muxes, 3 buffers and 2
        diodes); 20 chains at 260 to 384 shift on the ECO database in
-       eco1-2 and eco1-3
+       eco1-2, eco1-3 and rebuild-3
    * - E3
      - A spare flop joined to the nearest ``clk`` leaf. Leaves are built
        with eight sinks, the kit's fanout limit, so a ninth load fails the
@@ -336,7 +336,7 @@ the testbench before it was taken into the specification.
      - Clock insertion and skew on the ECO database; sign-off's fanout and
        ``frozen`` clock-tree checks.
      - ``clk`` 2.697 ns and 0.508 ns, ``smp_clk`` 2.032 ns and 0.581 ns; the
-       tree unchanged; no fanout miss (eco1-3)
+       tree unchanged; no fanout miss (eco1-3, rebuild-3)
    * - E4
      - The new nets run from the spare groups in the centre to the LLR
        output registers in the east strip, 1.5 mm or more. The flow mends
@@ -357,4 +357,6 @@ the testbench before it was taken into the specification.
        displace are named exceptions of the ``frozen`` check, which keeps
        base layers and passes (eco1-3, ``--only frozen``; eco1-4). The
        one-site fill that now closes the gaps beside the new cells
-       (``eco1_fill_*``, after eco1-4's pSD.b marker) is named too
+       (``eco1_fill_*``, after eco1-4's pSD.b marker) is named too, and
+       with it DRC finds no counted marker and ``frozen`` passes with 182
+       named changes (rebuild-3)

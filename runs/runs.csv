@@ -28,3 +28,4 @@ eco1-3,ECO 1 with fanout buffers and antenna diodes on the rebuilt layout (anten
 eco1-4,ECO 1 sign-off in make signoff on a clean clone (every check but DRC: one pSD.b marker in an empty site beside a new buffer),0.491,0.000,0.014,0,1,906208,,eco1-4.rst
 eco1-5,ECO 1 stage again with the one-site gaps beside new cells filled (19 fill cells; frozen and project checks pass; DRC: every part but extra 0 ended with no counted marker),1.459,0.000,0.029,0,not finished,,,eco1-5.rst
 rebuild-3,make signoff on the clean clone with ECO 1 (no stage redone): SIGNOFF PASS on camborne_demod and camborne_demod_eco1 and every project check passed on both databases,0.491,0.000,0.014,0,0,906208,,rebuild-3.rst
+release-1.1,release run of ECO 1 on rebuild-3's ECO database (SIGNOFF PASS),0.491,0.000,0.014,0,0,906208,,release-1.1.rst

@@ -13,8 +13,8 @@ macros and an IEEE 1149.1 TAP.
 
 The picture is the routed database that runs signoff-8 and release-1 judged (`make images`).
 
-**Status: release 1.0 signed off; release 1.1 (ECO 1) not yet signed
-off.** The release run release-1,
+**Status: release 1.0 and release 1.1 (ECO 1) signed off.** The release
+run release-1,
 `signoff run signoff/camborne_demod.toml --release`, gives SIGNOFF PASS on
 the layout that run signoff-8 signed, with no pending row and every
 figure within its record in `runs/signoff.csv`, and every project check
@@ -23,18 +23,17 @@ layout exactly and gives SIGNOFF PASS, with every project check passing
 (run rebuild-1, commit `53af8de`), and did so again on a new machine
 (run rebuild-2, commit `a07635c`). The figures below come from release-1
 and signoff-8 on commit `a1a04e6` (`runs/release-1.rst`,
-`runs/signoff-8.rst`), and rebuild-1 and rebuild-2 gave the same.
+`runs/signoff-8.rst`), and rebuild-1, rebuild-2 and rebuild-3 gave the same.
 
 ECO 1 adds the reserved-carrier marker, `ID` 0xCD02 and IDCODE version 2
-to release 1.0's layout (`doc/interface.rst`, `doc/integration.rst`). Its
-database, rebuilt from a clean checkout with release 1.0 (run eco1-3),
-was judged in full by its configuration's part of `make signoff` (run
-eco1-4): every check passes but DRC, which found one pSD.b notch in an
-empty site beside a new buffer, and every project check passes. The ECO
-stage now fills such gaps (commit `0326f59`, run eco1-5), and its `frozen`
-check and every project check pass on the database that it builds, but
-no whole DRC run has judged that database yet, so DRC stays in
-`signoff/pending` and release 1.1 is not declared.
+to release 1.0's layout (`doc/interface.rst`, `doc/integration.rst`).
+`make signoff` on a clean checkout (run rebuild-3, commit `7ca0fa6`) gives
+SIGNOFF PASS on both configurations, `camborne_demod` and
+`camborne_demod_eco1`, and every project check passes on both databases.
+The release run release-1.1,
+`signoff run signoff/camborne_demod_eco1.toml --release`, gives SIGNOFF
+PASS on the same ECO database with no pending row and every figure within
+its record (commit `e21f9dd`, `runs/release-1.1.rst`).
 
 ## Targets and measured figures
 
@@ -69,31 +68,30 @@ Release 1.0:
 | Synthesized size | the specification's 40,150 cells, ceiling 60,000 | 40,148 logic cells in unit synthesis (`runs/cell_count.rst`) | Yosys unit synthesis |
 | Die | 15.55 to 15.56 mm2 | 3,944 x 3,944 um, 15.555 mm2 | floorplan |
 
-Release 1.1 (ECO 1), runs eco1-3 and eco1-4 on the ECO database that a
-clean clone built at commit `88cd783` (eco1-4 is the whole run of
-`signoff run signoff/camborne_demod_eco1.toml --record` in `make signoff`,
-and `make eco1-checks`). The fix of commit `0326f59` (run eco1-5) adds 19
-fill cells to that database and changes nothing else; its `frozen` check
-and project checks pass with the same figures, and its DRC is open.
+Release 1.1 (ECO 1), runs rebuild-3 (`make signoff` on a clean clone,
+whose ECO database the stage of commit `0326f59` built as run eco1-5) and
+release-1.1 on that database. Its worst paths are eco1-3's line for line
+(`runs/timing-eco1-3.rst`, written again from rebuild-3's reports with the
+same text).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, every mode | slack at least 0 | met; worst +0.491 ns at the `llr_data[31]` port, +1.452 ns inside, +2.125 ns on the ECO's registers (`credit[7]`) | eco1-4 |
-| Hold, recovery, removal | at least 0 | met; worst hold +0.014 ns (a bank 0 address register to its SRAM) | eco1-4 |
-| Cycles between `llr_last` of consecutive carriers with LLRs | at most 1,250 | 1,193 (virus), 1,196 (workload) | eco1-4 |
-| A marker to the next carrier's `llr_last` | at most 1,500, stated in the interface specification | 1,473 (marker run) | eco1-4 |
-| Slot's last sample to carrier 11's `llr_last` or marker | at most 17,500 cycles | 14,619 | eco1-4 |
-| Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.697 / 0.508 ns, `smp_clk` 2.032 / 0.581 ns | `make eco1-checks` in rebuild-2 |
+| Setup at the slow corner, every mode | slack at least 0 | met; worst +0.491 ns at the `llr_data[31]` port, +1.452 ns inside, +2.125 ns on the ECO's registers (`credit[7]`) | rebuild-3, release-1.1 |
+| Hold, recovery, removal | at least 0 | met; worst hold +0.014 ns (a bank 0 address register to its SRAM) | rebuild-3, release-1.1 |
+| Cycles between `llr_last` of consecutive carriers with LLRs | at most 1,250 | 1,193 (virus), 1,196 (workload) | rebuild-3 |
+| A marker to the next carrier's `llr_last` | at most 1,500, stated in the interface specification | 1,473 (marker run) | rebuild-3 |
+| Slot's last sample to carrier 11's `llr_last` or marker | at most 17,500 cycles | 14,619 | rebuild-3 |
+| Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.697 / 0.508 ns, `smp_clk` 2.032 / 0.581 ns | `make eco1-checks` in rebuild-3 |
 | Scan shift | 20 chains at release 1.0's lengths | 20 of 20, lengths 260 to 384 | same |
-| Equivalence with the patched RTL's synthesis | every register | 6 of 6 items | eco1-4 |
-| Frozen: ports, pins, pin order, outline, placement, clock tree, top metals, base layers | unchanged but for named new cells | unchanged; 27 new cells (22 muxes, 3 buffers, 2 diodes) and the 136 fill cells under them named as exceptions, none moved | eco1-4 |
-| Memory BIST and every bench run on the final netlist | passes | 24 of 24 gate-level items | eco1-4 |
-| Antennas | no violation | no net over the ratio (diodes on the two marker nets) | eco1-4 |
-| Slew, load and fanout | Liberty and SDC limits, fanout 8 | met | eco1-4 |
-| Static IR drop at the virus power | 1.6% | VDD 3.66 mV (0.30%), VSS 3.53 mV | eco1-4 |
-| Virus power against the workload, final netlist | at least 1.2 times | 1.350 (49.029 mW against 36.315 mW) | `make eco1-checks` in rebuild-2 |
-| Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | 28 of 30, 17 of 20; coverage 3 of 3 items; 6 of 6 | eco1-4 |
-| DRC, LVS | no marker, every pin and device | LVS 24 of 24 items; DRC with all 863 of the kit's rules and density: one pSD.b marker (an empty site beside `eco1_fanout_buf_0`), fixed in the ECO stage and not yet judged again | eco1-4 |
+| Equivalence with the patched RTL's synthesis | every register | 6 of 6 items | rebuild-3, release-1.1 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree, top metals, base layers | unchanged but for named new cells | unchanged; 27 new cells (22 muxes, 3 buffers, 2 diodes), the 136 fill cells under them and the 19 one-site fill cells beside them named as exceptions (182 changes), none moved | rebuild-3 |
+| Memory BIST and every bench run on the final netlist | passes | 24 of 24 gate-level items | rebuild-3, release-1.1 |
+| Antennas | no violation | no net over the ratio (diodes on the two marker nets) | rebuild-3, release-1.1 |
+| Slew, load and fanout | Liberty and SDC limits, fanout 8 | met | rebuild-3, release-1.1 |
+| Static IR drop at the virus power | 1.6% | VDD 3.66 mV (0.30%), VSS 3.53 mV | rebuild-3, release-1.1 |
+| Virus power against the workload, final netlist | at least 1.2 times | 1.350 (49.029 mW against 36.315 mW) | `make eco1-checks` in rebuild-3 |
+| Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | 28 of 30, 17 of 20; coverage 3 of 3 items; 6 of 6 | rebuild-3, release-1.1 |
+| DRC, LVS | no marker, every pin and device | LVS 24 of 24 items; no counted DRC marker with all 863 of the kit's rules and density in rebuild-3, and with the release run's rules in release-1.1 (eco1-4's pSD.b marker beside `eco1_fanout_buf_0` is closed by the gap fill) | rebuild-3, release-1.1 |
 
 The bench figures come from the sign-off's bench and goals checks: the
 longest gap between carriers with LLRs (1,196) is the workload run's, the
@@ -167,7 +165,9 @@ min, project checks 20 min). On the machine of rebuild-2 the flow took
 3 h 10 min, the ECO stage with its GDS 38 min, the release 1.0 sign-off
 2 h 11 min, the ECO sign-off 1 h 47 min and both sets of project checks
 45 min, so a whole run there takes about 8 hours with the two sign-off runs
-one after the other. Its recipe calls make, so
+one after the other. In run rebuild-3, with every stage up to date, the
+sign-off part took 3 h 42 min there (release 1.0 1 h 37 min, ECO 1
+1 h 36 min, both sets of project checks 29 min). Its recipe calls make, so
 `make -n signoff` starts the sign-off too. In rebuild-1 the flow came from a first `make signoff` in a clean
 checkout, which was stopped 42 minutes into its sign-off part, and the
 verdict from a second one in the same checkout.
@@ -202,31 +202,26 @@ Closed:
   the fill cells that they displace named as exceptions
   (`tools/eco_fill_names.py` lists the fill from the stage's log); the
   check passes with them and fails without them (eco1-3).
-- Every sign-off check but DRC passes in run eco1-4, the ECO
-  configuration's part of `make signoff` in a clean clone (setup, hold,
-  equivalence, gate-level bench, IR, mutants, coverage, frozen and LVS among
-  them), and every project check passes on the ECO database in the same
-  clone (clock insertion and skew, scan shift through the 20 chains at
-  release 1.0's lengths, four-state reset run, TopMetal2 spacing,
-  utilization, signal layers, power ratio).
+- The one-site gaps beside the new cells (eco1-4's only miss, a pSD.b
+  notch beside `eco1_fanout_buf_0`): the stage fills each gap of up to
+  eight sites beside a new cell (19 one-site gaps, `eco1_fill_*`, named in
+  [frozen]; run eco1-5), and DRC with all of the kit's rules finds no
+  counted marker on the database that it builds (rebuild-3).
+- Sign-off: `make signoff` on a clean checkout gives SIGNOFF PASS on
+  `camborne_demod_eco1` (30 checks) and on `camborne_demod` (29 checks),
+  one after the other, and every project check passes on both databases
+  (clock insertion and skew, scan shift through the 20 chains at release
+  1.0's lengths, four-state reset run, TopMetal2 spacing, utilization,
+  signal layers, power ratio; run rebuild-3, `runs/rebuild-3.rst`). The
+  release run release-1.1 passes with the release bars
+  (`runs/release-1.1.rst`).
 - `make views` also writes release 1.1's hand-off views
-  (`build/eco1/handoff/`); eco1-3 wrote all fourteen with their manifest.
+  (`build/eco1/handoff/`); in the clone of rebuild-3 it wrote all fourteen
+  from the signed ECO database, with a manifest that names release-1.1.
+  `eco1-views` writes them again when the manifest's database checksum is
+  not the ECO database's.
 
-Open (`signoff/pending`, `runs/eco1-4.rst`):
-- DRC of the ECO database. Run eco1-4 found one pSD.b marker, in an empty
-  site that the stage left between `eco1_fanout_buf_0` and a fill cell.
-  The stage now fills each gap of up to eight sites beside a new cell (19
-  one-site gaps, `eco1_fill_*`, named in [frozen]; run eco1-5). On the
-  database that it builds every DRC part has ended with no counted marker
-  but extra-rule part 0, the one that found the marker, and no whole
-  sign-off run has judged it yet.
-- A single `make signoff` that passes on a clean checkout. In the clone of
-  run rebuild-2 every part of it has run: the release 1.0 run gave SIGNOFF
-  PASS and both sets of project checks passed in one `make signoff`, whose
-  ECO run was killed for want of memory, and the ECO run then ran alone
-  with `make signoff-eco1` (eco1-4). The recipe now runs the two
-  configurations one after the other (`runs/rebuild-2.rst`).
-- The release run of 1.1 (`--release`) and a release 1.1 section.
+Open: no target and no check. `signoff/pending` is empty.
 
 Listed as a weakness: the testbench does not catch the marker sent during a
 core-side reset's first cycle (a probe that drops `port_clear` from the
@@ -259,6 +254,23 @@ folder started empty, a clean clone of `6ceca48` rebuilt release 1.0 in
 records, and its `make signoff` gave SIGNOFF PASS on that database with the
 signed figures and every project check passing (run rebuild-2, whose record
 lists each stage database's sha256 for later comparison).
+
+## Release 1.1
+
+Release 1.1 is commit `e21f9dd`: release 1.0 with ECO 1, whose RTL, model
+and bench patches, stage scripts and sign-off configuration are in `eco/`
+and `signoff/camborne_demod_eco1.toml`, and the ECO database that `make`
+builds from release 1.0's final database with them. Run rebuild-3 judged
+that database in a clean clone's `make signoff` (SIGNOFF PASS on both
+configurations, every project check passing on both databases), and the
+release run release-1.1 passed with the release bars, with no pending row
+and every figure within rebuild-3's record in `runs/signoff.csv`. The ECO
+files have not changed since commit `0326f59`, which built that database
+(run eco1-5); later commits change documents, the pending list and the
+hand-off views' make rules. Release 1.0 stays buildable beside it:
+release 1.1 edits none of release 1.0's RTL, model, bench, constraints or
+flow scripts, and rebuild-3 found every release 1.0 stage up to date and
+signed release 1.0 again with its figures.
 
 ## RTL freeze
 

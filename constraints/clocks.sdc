@@ -2,11 +2,20 @@ if {![info exists scan_shift]} {
   set scan_shift 0
 }
 
+# core period
+# Release 1.x runs clk at 87.5 MHz. A speed grade names its own period in CORE_PERIOD_NS: its make targets pass it to the
+# flow, and its sign-off configuration gives it to each mode as a variable. Every bound of one core period reads it here.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 11.428
+}
+
 # core clock
 if {$scan_shift} {
   set clk_period 40.0
 } else {
-  set clk_period 11.428
+  set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 

@@ -13,7 +13,7 @@ set_output_delay -clock tck -min 0.0 [get_ports tdo]
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock tck 0.0 [get_ports trst_n]
 # rst_n and trst_n assert asynchronously and are released through synchronizers, so only the wire to the clear pins is bounded, to one core period
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n trst_n}] 11.428
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n trst_n}] $core_period
 # release is synchronized, so hold does not apply
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
@@ -24,6 +24,6 @@ set_max_delay -ignore_clock_latency -from [get_ports {spi_sclk spi_cs_n spi_mosi
 # the synchronizers take care of hold
 set_false_path -hold -from [get_ports {spi_sclk spi_cs_n spi_mosi}]
 # spi_miso is sampled on the SPI master's clock, which this chip never sees, so its register is bounded to one core period from the pin, far inside half an SPI period
-set_max_delay -ignore_clock_latency -to [get_ports spi_miso] 11.428
+set_max_delay -ignore_clock_latency -to [get_ports spi_miso] $core_period
 # the master samples spi_miso half an SPI period after the register changes, so hold does not apply
 set_false_path -hold -to [get_ports spi_miso]

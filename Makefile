@@ -9,10 +9,14 @@ FLOW_DIR ?= build/flow
 ECO_DIR = build/eco1
 DESIGN_JSON ?= design.json
 PYTHON_EXE ?= python3
+# the flow's settings: release 1.x's, or a grade's file that includes them (FLOW_CONFIG), with the settings of its
+# stage scripts in a file of their own (STAGE_SETTINGS), which every stage stamp but synthesis hashes
+FLOW_CONFIG ?= flow/config.mk
+STAGE_SETTINGS ?=
 
 FLOW_PATH := $(abspath $(FLOW_DIR))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	WORK_HOME=$(FLOW_PATH)/orfs FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_PATH) \
 	LOG_DIR=$(FLOW_PATH)/logs REPORTS_DIR=$(FLOW_PATH)/reports
 RTL_FILES = $(shell $(PYTHON_EXE) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON) 2>/dev/null)
@@ -48,37 +52,38 @@ $(FLOW_DIR)/stamps/design_synth.json: $(DESIGN_JSON) FORCE
 	@$(PYTHON_EXE) -c "import json, sys; d = json.load(open(sys.argv[1])); print(json.dumps({k: d.get(k) for k in ('top', 'files', 'inc', 'defines', 'clocks', 'reset', 'platform')}, sort_keys=True))" $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_DIR)/stamps/synth.sha: $(FLOW_DIR)/stamps/design_synth.json $(RTL_FILES) flow/config.mk FORCE
+$(FLOW_DIR)/stamps/synth.sha: $(FLOW_DIR)/stamps/design_synth.json $(RTL_FILES) flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) FORCE
 	$(stamp)
 
+# the stages up to placement read none of the settings in STAGE_SETTINGS, so their stamps leave it out
 $(FLOW_DIR)/stamps/%.sha: flow/scripts/%.tcl $(VIEW_SCRIPT) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/stamps/place.sha: flow/scripts/place.tcl $(VIEW_SCRIPT) $(PLACE_SDC_FILES) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/clock_tree.sha: flow/scripts/clock_tree.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/clock_tree.sha: flow/scripts/clock_tree.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/global_route.sha: flow/scripts/global_route.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/global_route.sha: flow/scripts/global_route.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/scan_stitch.sha: flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl $(VIEW_SCRIPT) FORCE
+$(FLOW_DIR)/stamps/scan_stitch.sha: flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl $(VIEW_SCRIPT) $(STAGE_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/detail_route.sha: flow/scripts/detail_route.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) FORCE
+$(FLOW_DIR)/stamps/detail_route.sha: flow/scripts/detail_route.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(STAGE_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/eco.sha: flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/eco.sha: flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/reroute_opens.sha: flow/scripts/reroute_opens.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/reroute_opens.sha: flow/scripts/reroute_opens.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/eco_close.sha: flow/scripts/eco_close.tcl flow/scripts/extract_corners.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/eco_close.sha: flow/scripts/eco_close.tcl flow/scripts/extract_corners.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/final.sha: flow/scripts/final.tcl $(VIEW_SCRIPT) $(SDC_FILES) FORCE
+$(FLOW_DIR)/stamps/final.sha: flow/scripts/final.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) FORCE
 	$(stamp)
 
 # sram views
@@ -278,8 +283,10 @@ project-checks: $(PROJECT_CHECKS)
 # and side by side on a 48 GB machine one was killed for want of memory. The project's own checks run on both
 # databases whatever the verdicts. A whole run records its figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-signoff: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/synth/1_synth.v $(ECO_DIR)/reports/scan_chains.txt
-	$(MAKE) -j1 -k signoff-release signoff-eco1 project-checks eco1-checks NUM_CORES=$(NUM_CORES)
+# Each release has a target of its own (signoff-1.0, signoff-1.1, signoff-2.0 below), since the three take longer than
+# one working session on this machine; this one runs them in turn.
+signoff:
+	$(MAKE) -j1 -k signoff-1.0 signoff-1.1 signoff-2.0 NUM_CORES=$(NUM_CORES)
 
 signoff-release: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/camborne_demod.toml $(SIGNOFF_FLAGS) > build/signoff_camborne_demod.log 2>&1; \
@@ -409,3 +416,49 @@ eco1-views: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/scan_chains.txt
 	  echo "eco1-views: $(ECO_HANDOFF) holds views of another database, written again"; rm -rf $(ECO_HANDOFF); fi
 	$(MAKE) views FLOW_DIR=$(ECO_DIR) DESIGN_JSON=eco/design.json VIEWS_ECO1= HANDOFF_RUN=$(ECO1_HANDOFF_RUN) \
 	  -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds -o $(ECO_DIR)/reports/scan_chains.txt
+
+# Release 2.0: the 100 MHz grade
+# Release 1.1's patched sources with the grade's own patches (grade100/*.patch, none so far), laid out again by the same
+# stages in build/g100 with clk at 10.0 ns: make g100-TARGET runs any target above on the grade's folder, design file,
+# flow settings and period (make g100-final, g100-project-checks, g100-views and so on).
+G100_DIR = build/g100
+G100_PERIOD_NS = 10.0
+# the grade's runs are pinned to seven threads, so that they repeat exactly and run beside a release 1.x build at eight
+G100_CORES = 7
+G100_PATCHES = $(sort $(wildcard grade100/*.patch))
+G100_HANDOFF_RUN ?= g100
+G100_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(G100_DIR) DESIGN_JSON=grade100/design.json \
+	FLOW_CONFIG=flow/config_100.mk STAGE_SETTINGS=flow/stages_100.mk CORE_PERIOD_NS=$(G100_PERIOD_NS) \
+	CHECK_WORK=$(G100_DIR)/checks CHECK_DESIGN=grade100/design.json VIEWS_ECO1= HANDOFF_RUN=$(G100_HANDOFF_RUN) \
+	NUM_CORES=$(G100_CORES)
+
+.PHONY: g100-src
+g100-src: $(G100_DIR)/src/patched
+
+$(G100_DIR)/src/patched: $(ECO_DIR)/src/patched $(G100_PATCHES)
+	rm -rf $(G100_DIR)/src
+	mkdir -p $(G100_DIR)/src
+	cp -r $(ECO_DIR)/src/rtl $(ECO_DIR)/src/tb $(ECO_DIR)/src/model $(G100_DIR)/src/
+	for patch in $(G100_PATCHES); do patch -d $(G100_DIR)/src -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	touch $@
+
+g100-%: $(G100_DIR)/src/patched FORCE
+	$(G100_MAKE) $*
+
+# sign-off of the grade, and of each release with its project checks, one configuration a target
+.PHONY: signoff-100 signoff-1.0 signoff-1.1 signoff-2.0
+signoff-100: $(G100_DIR)/src/patched
+	$(G100_MAKE) $(G100_DIR)/6_final.gds
+	signoff run signoff/camborne_demod_100.toml $(SIGNOFF_FLAGS) > build/signoff_camborne_demod_100.log 2>&1; \
+	status=$$?; \
+	tail -n 3 build/signoff_camborne_demod_100.log; \
+	exit $$status
+
+signoff-1.0: $(FLOW_DIR)/6_final.gds
+	$(MAKE) -j1 -k signoff-release project-checks NUM_CORES=$(NUM_CORES)
+
+signoff-1.1: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds $(ECO_DIR)/synth/1_synth.v $(ECO_DIR)/reports/scan_chains.txt
+	$(MAKE) -j1 -k signoff-eco1 eco1-checks NUM_CORES=$(NUM_CORES)
+
+signoff-2.0: $(G100_DIR)/src/patched
+	$(MAKE) -j1 -k signoff-100 g100-project-checks

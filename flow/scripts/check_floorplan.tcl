@@ -23,6 +23,11 @@ proc box_um {box} {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -43,9 +48,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
     set cell_area [expr {$cell_area + $area}]
-    # spare flops are unused, with every input tied, and stay out of the chains
-    if {[string match spare_* [$inst getName]]} {
-      incr spare_flops [string match sg13g2_df* [$master getName]]
+    # plain spare flops are unused, with every input tied, and stay out of the chains; spare scan flops are chained
+    if {[string match spare_* [$inst getName]] && [string match sg13g2_df* [$master getName]]} {
+      incr spare_flops
     } elseif {[string match sg13g2_df* [$master getName]] || [string match sg13g2_sdf* [$master getName]]} {
       incr flops
       if {![string match sg13g2_sdf* [$master getName]]} {
@@ -330,6 +335,77 @@ result "twenty scan chains" [expr {[llength $chain_faults] == 0 && $repeated == 
   "lengths $chain_lengths, $repeated flops in two chains[expr {[llength $chain_faults] ? ", [lrange $chain_faults 0 3]" : ""}]"
 result "every flop chained or tied" [expr {[dict size $chained] + $tied == $flops}] \
   "[dict size $chained] chained, $tied with scan pins tied (TAP), $flops flops"
+
+# spare cells
+# The groups and what they hold, and for each control unit the farthest of its registers from the nearest spare mux
+# (Manhattan distance between cell centres). With SPARE_REACH_UM set, every control unit must lie within it, and
+# SPARE_MUXES_NEAR_SEQUENCER spare muxes must lie within it of the sequencer's register centre (the muxes that ECO 1
+# used there); without it the figures are reported alone.
+set spare_groups [dict create]
+set spare_kinds [dict create]
+set spare_muxes {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_\d+$} [$inst getName]]} {
+    continue
+  }
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  dict incr spare_groups $group
+  set master [[$inst getMaster] getName]
+  dict incr spare_kinds $master
+  if {[string match sg13g2_mux2* $master]} {
+    lappend spare_muxes [centre_um $inst]
+  }
+}
+set control_units {carrier_seq llr_tx spi_regs mbist clk_rst slot_writer smp_rx smp_fifo jtag_tap}
+set unit_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core\.u_([a-z_]+)\.} [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    regexp {^u_core\.u_([a-z_]+)\.} [$inst getName] -> unit
+    if {$unit in $control_units} {
+      dict lappend unit_registers $unit [centre_um $inst]
+    }
+  }
+}
+set reach [expr {[info exists ::env(SPARE_REACH_UM)] ? $::env(SPARE_REACH_UM) : ""}]
+set farthest_all 0.0
+set unit_figures {}
+foreach unit $control_units {
+  set farthest 0.0
+  foreach point [expr {[dict exists $unit_registers $unit] ? [dict get $unit_registers $unit] : {}}] {
+    lassign $point x y
+    set nearest 1e9
+    foreach mux $spare_muxes {
+      lassign $mux mx my
+      set nearest [expr {min($nearest, abs($mx - $x) + abs($my - $y))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  set farthest_all [expr {max($farthest_all, $farthest)}]
+  lappend unit_figures [format "%s %.0f" $unit $farthest]
+}
+set sequencer_points [expr {[dict exists $unit_registers carrier_seq] ? [dict get $unit_registers carrier_seq] : {}}]
+set near_sequencer 0
+if {[llength $sequencer_points] > 0} {
+  set sx [expr {[tcl::mathop::+ {*}[lmap point $sequencer_points {lindex $point 0}]] / [llength $sequencer_points]}]
+  set sy [expr {[tcl::mathop::+ {*}[lmap point $sequencer_points {lindex $point 1}]] / [llength $sequencer_points]}]
+  set limit [expr {$reach ne "" ? $reach : 300.0}]
+  foreach mux $spare_muxes {
+    lassign $mux mx my
+    if {abs($mx - $sx) + abs($my - $sy) <= $limit} {
+      incr near_sequencer
+    }
+  }
+}
+set kinds [join [lmap {master count} [lsort -stride 2 $spare_kinds] {format "%s %d" [string range $master 7 end] $count}] ", "]
+set spare_detail [format "%d groups, %d cells (%s); farthest control register from a spare mux %.0f um (%s); %d spare muxes within %s um of the sequencer" \
+  [dict size $spare_groups] [tcl::mathop::+ 0 {*}[dict values $spare_groups]] $kinds $farthest_all [join $unit_figures ", "] \
+  $near_sequencer [expr {$reach ne "" ? $reach : 300}]]
+if {$reach ne ""} {
+  set wanted [expr {[info exists ::env(SPARE_MUXES_NEAR_SEQUENCER)] ? $::env(SPARE_MUXES_NEAR_SEQUENCER) : 0}]
+  result "spare cells within reach" [expr {[llength $spare_muxes] > 0 && $farthest_all <= $reach && $near_sequencer >= $wanted}] $spare_detail
+} else {
+  puts "info spare cells                        $spare_detail"
+}
 
 # routing layers
 set tech [ord::get_db_tech]

@@ -126,13 +126,15 @@ build_trunk smp_clk 400
 build_trunk tck 400
 
 # forwarded clock
-# The llr_clk pad buffer is tapped five levels above the leaf that clocks the LLR output registers, and a buf_16 drives the pad from the boundary-scan gate. The data pads each get three delay cells, so the data change after llr_clk at the pins at both corners. Hold at these pins is judged one corner at a time in sign-off.
+# The llr_clk pad buffer is tapped LLR_TAP_LEVELS levels above the leaf that clocks the LLR output registers (release 1.x: five), and a buf_16 drives the pad from the boundary-scan gate. The data pads each get LLR_DELAY_CELLS delay cells (release 1.x: three), so the data change after llr_clk at the pins at both corners. A tap one level up puts the llr_clk buffer at the leaf's own depth, so that the tree's delay is common to clock and data. Hold at these pins is judged one corner at a time in sign-off.
+set llr_tap_levels [expr {[info exists ::env(LLR_TAP_LEVELS)] ? $::env(LLR_TAP_LEVELS) : 5}]
+set llr_delay_cells [expr {[info exists ::env(LLR_DELAY_CELLS)] ? $::env(LLR_DELAY_CELLS) : 3}]
 set output_register [$block findInst {u_core.u_llr_tx.llr_valid$_DFF_PN0_}]
 if {$output_register eq "NULL"} {
   error "cts: no llr_valid output register"
 }
 set tap [[$output_register findITerm CLK] getNet]
-for {set level 0} {$level < 5} {incr level} {
+for {set level 0} {$level < $llr_tap_levels} {incr level} {
   set driver [[$tap getFirstOutput] getInst]
   if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     break
@@ -150,7 +152,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^u_pad_llr_(data_\d+|valid|last)$} [$inst getName]]} {
     continue
   }
-  for {set index 0} {$index < 3} {incr index} {
+  for {set index 0} {$index < $llr_delay_cells} {incr index} {
     set pin [get_pins [$inst getName]/c2p]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name [$inst getName]_delay
     lappend delay_cells [[[[$inst findITerm c2p] getNet] getFirstOutput] getInst]

@@ -22,6 +22,14 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# spare cells
+# With SPARE_SCAN_FLOPS the spare flops are scan flops on the clk root, so the spares go in before the chains are
+# ordered and those flops join them; otherwise they go in after stitching, out of the chains.
+set spares_chained [expr {[info exists ::env(SPARE_SCAN_FLOPS)] && $::env(SPARE_SCAN_FLOPS)}]
+if {$spares_chained} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # flops by clock
 # clock gates count as registers in the timer and are left out
 # the TAP's flops stay out of the chains, because they hold test_mode while the chains shift
@@ -210,7 +218,9 @@ dict for {index entry} [lsort -stride 2 -integer -index 0 $chain_report] {
 close $chain_file
 puts "scan: [llength $chains] chains, [llength [dict get $domain_flops clk]] clk flops, [llength [dict get $domain_flops smp_clk]] smp_clk flops, $tie_count TAP flops tied"
 
-source [file join [file dirname [info script]] spare_cells.tcl]
+if {!$spares_chained} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
 
 # repair
 # the scan enable now fans out to every chain flop and clock gate

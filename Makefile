@@ -25,7 +25,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 PLACE_SDC_FILES = $(filter-out constraints/flow_clocked.sdc,$(SDC_FILES))
 VIEW_SCRIPT = flow/scripts/views.tcl
 
-.PHONY: ir-map synth floorplan place scan cts report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco close final views check-clock check-scan check-xprop project-checks signoff signoff-release signoff-eco1 ci-flow check-floorplan check-constraints images clean-flow FORCE
+.PHONY: ir-map synth floorplan place scan cts report-paths report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco close final views check-clock check-scan check-xprop project-checks signoff signoff-release signoff-eco1 ci-flow check-floorplan check-constraints images clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -124,6 +124,11 @@ $(FLOW_DIR)/3_5_scan.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/stamps/scan_stitch
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_5_scan.odb $(FLOW_DIR)/stamps/clock_tree.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=4_cts
+
+# worst paths by kind on a stage's database (REPORT_DB, default the clock tree's), into reports/paths_STAGE.txt
+REPORT_DB ?= 4_cts.odb
+report-paths: $(FLOW_DIR)/$(REPORT_DB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/path_report.tcl RUN_LOG_NAME_STEM=paths_$(basename $(REPORT_DB)) REPORT_DB=$(REPORT_DB)
 
 # the LLR port one corner at a time, after the tree and on the final layout
 report-llr-port: $(FLOW_DIR)/4_cts.odb

@@ -127,22 +127,48 @@ build_trunk tck 400
 
 # forwarded clock
 # The llr_clk pad buffer is tapped LLR_TAP_LEVELS levels above the leaf that clocks the LLR output registers (release 1.x: five), and a buf_16 drives the pad from the boundary-scan gate. The data pads each get LLR_DELAY_CELLS delay cells (release 1.x: three), so the data change after llr_clk at the pins at both corners. A tap one level up puts the llr_clk buffer at the leaf's own depth, so that the tree's delay is common to clock and data. Hold at these pins is judged one corner at a time in sign-off.
+# With LLR_TAP_NEAR_PAD the tap follows the output register nearest the llr_clk pad in place of llr_valid's, and the
+# llr_clk buffer stands beside the driver that it parallels, so that its input wire is as short as that driver's and
+# its output runs only to the pad.
 set llr_tap_levels [expr {[info exists ::env(LLR_TAP_LEVELS)] ? $::env(LLR_TAP_LEVELS) : 5}]
 set llr_delay_cells [expr {[info exists ::env(LLR_DELAY_CELLS)] ? $::env(LLR_DELAY_CELLS) : 3}]
+set llr_tap_near_pad [expr {[info exists ::env(LLR_TAP_NEAR_PAD)] && $::env(LLR_TAP_NEAR_PAD)}]
 set output_register [$block findInst {u_core.u_llr_tx.llr_valid$_DFF_PN0_}]
 if {$output_register eq "NULL"} {
   error "cts: no llr_valid output register"
 }
+if {$llr_tap_near_pad} {
+  lassign [centre_of [$block findInst u_pad_llr_clk]] pad_x pad_y
+  set nearest ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_core\.u_llr_tx\.llr_(data\\?\[\d+\\?\]|valid|last)\$} [$inst getName]]} {
+      continue
+    }
+    lassign [centre_of $inst] x y
+    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $inst]
+    }
+  }
+  set output_register [lindex $nearest 1]
+}
 set tap [[$output_register findITerm CLK] getNet]
+set paralleled NULL
 for {set level 0} {$level < $llr_tap_levels} {incr level} {
   set driver [[$tap getFirstOutput] getInst]
   if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     break
   }
+  set paralleled $driver
   set tap [[$driver findITerm A] getNet]
 }
 [$llr_clk_buffer findITerm A] connect $tap
-puts "cts: llr_clk buffer tapped $level levels up, on [$tap getName]"
+if {$llr_tap_near_pad && $paralleled ne "NULL"} {
+  lassign [$paralleled getLocation] x y
+  $llr_clk_buffer setLocation $x $y
+  $llr_clk_buffer setPlacementStatus PLACED
+}
+puts "cts: llr_clk buffer tapped $level levels up from [$output_register getName], on [$tap getName]"
 
 set clock_pad_net [[[$block findInst u_pad_llr_clk] findITerm c2p] getNet]
 insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$clock_pad_net getName]] -load_pins [get_pins u_pad_llr_clk/c2p] -buffer_name llr_clk_pad_driver
@@ -276,6 +302,44 @@ foreach clock {clk smp_clk} {
   }
 }
 puts "cts: $skew_cells delay cells on early clock leaves"
+
+# SRAM lead
+# With SRAM_LEAD_MIN, each macro's read registers (its wrapper's dout registers) are clocked at least that much after
+# the macro's A_CLK at the slow corner: where a macro's tree reaches it late, a delay cell goes in front of its read
+# registers on each of their leaf nets, round by round. The macro's own clock is left alone, so the lead that its
+# input hold takes stays.
+if {[info exists ::env(SRAM_LEAD_MIN)]} {
+  set lead_min $::env(SRAM_LEAD_MIN)
+  set lead_cells 0
+  foreach macro [get_cells -hierarchical *u_macro] {
+    set name [get_full_name $macro]
+    set wrapper [string range $name 0 end-[string length .u_macro]]
+    for {set round 0} {$round < 4} {incr round} {
+      estimate_parasitics -placement
+      set clock_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+      set nets [dict create]
+      set lead 99.0
+      foreach pin [get_pins -quiet $wrapper.dout*/CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        set lead [expr {min($lead, $arrival - $clock_arrival)}]
+        if {$arrival - $clock_arrival < $lead_min} {
+          dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+      }
+      puts [format "cts: %s round %d, A_CLK at %.3f ns, read registers at least %.3f ns later, %d nets below %.2f ns" \
+        $name $round $clock_arrival $lead [dict size $nets] $lead_min]
+      if {[dict size $nets] == 0} {
+        break
+      }
+      set cell [expr {$lead_min - $lead > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      dict for {net pins} $nets {
+        insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $pins -buffer_name sram_lead
+        incr lead_cells
+      }
+    }
+  }
+  puts "cts: $lead_cells delay cells in front of SRAM read registers"
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -corner slow > [file join $reports 4_cts_skew_before_repair.rpt]

@@ -1,22 +1,29 @@
 # the 100 MHz grade's settings of the shared stage scripts; release 1.x runs each script with its default
 
-# forwarded clock (clock tree stage): llr_clk is tapped one level above the leaf that clocks the LLR output register
-# nearest its pad, with its buffer beside that leaf's driver, so that the buffer stands at the leaf's depth and the
-# tree's delay is common to clock and data up to there; delay cells in front of each data pad set the offset of the
-# data after llr_clk at the pins
-export LLR_TAP_LEVELS = 1
+# forwarded clock (clock tree stage): llr_clk is tapped from the leaf that clocks the LLR output register nearest its
+# pad (one with a free place on its leaf), with its buffer beside that leaf's driver, so that the tree's delay is
+# common to clock and data up to the leaf; a buf_16 drives every pad of the port, and three delay cells in front of
+# each data pad's driver set the offset of the data after llr_clk at the pins (trials on the grade's tree:
+# runs/g100-cts-1.rst)
+export LLR_TAP_LEVELS = 0
 export LLR_TAP_NEAR_PAD = 1
-export LLR_DELAY_CELLS = 2
+export LLR_DELAY_CELLS = 3
+export LLR_PAD_DRIVER = sg13g2_buf_16
+# the output registers are clocked within this window of the latest of them (slow corner, ns), so that the offset
+# holds for every pin and the port's registers stay within sign-off's 300 ps of their mean
+export LLR_PORT_BALANCE = 0.1
 
 # SRAM read (clock tree stage): each macro's read registers are clocked at least this much after its A_CLK at the slow
-# corner, since A_DOUT comes 9.05 ns after A_CLK there and the read path has no logic to pipeline
-export SRAM_LEAD_MIN = 0.6
+# corner, since A_DOUT comes 9.05 ns after A_CLK there and the read path has no logic to pipeline; at 0.6 ns the read
+# paths read -0.077 ns at global route (run g100-grt-1), while the paths from the read registers have 3.2 ns and their
+# hold 1.4 ns to spare
+export SRAM_LEAD_MIN = 1.0
 
 # spare cells (scan stage): more muxes and one antenna diode a group, groups in the east strip beside the LLR output
 # registers too, and the spare flops as scan flops on the chains, clocked from the tree and with their reset held off
 export SPARE_MUXES = 6
 export SPARE_DIODES = 1
-export SPARE_EAST_GROUPS = 2
+export SPARE_EAST_GROUPS = 5
 export SPARE_SCAN_FLOPS = 1
 
 # the floorplan check holds every control unit's registers within this distance of a spare mux (Manhattan, um), and

@@ -14,6 +14,9 @@ if {$clocked} {
   set ::clock_tree_built 1
 }
 read_constraints constraints/flow.sdc
+if {$clocked} {
+  read_constraints constraints/flow_clocked.sdc
+}
 set spef [file join $::env(FLOW_DIR) [file rootname $database].spef]
 if {[file exists $spef]} {
   read_spef $spef
@@ -84,8 +87,10 @@ foreach macro [get_cells -hierarchical *u_macro] {
     }
   }
   set inputs [get_pins -quiet [list $name/A_ADDR* $name/A_DIN* $name/A_BM* $name/A_MEN $name/A_WEN $name/A_REN]]
-  say [format "sram %-58s read %7s  input setup %7s  input hold (fast) %7s%s" $name \
-    [expr {$read eq "" ? "none" : [format %.3f $read]}] [worst_to max slow $inputs] [worst_to min fast $inputs] \
+  set read_registers [get_pins -quiet [string range $name 0 end-[string length .u_macro]].dout*/D]
+  say [format "sram %-58s read %7s  read hold (fast) %7s  input setup %7s  input hold (fast) %7s%s" $name \
+    [expr {$read eq "" ? "none" : [format %.3f $read]}] [worst_to min fast $read_registers] \
+    [worst_to max slow $inputs] [worst_to min fast $inputs] \
     [expr {$clocked ? [format "  A_CLK at %.3f ns" [get_property [get_pins $name/A_CLK] arrival_max_rise]] : ""}]]
 }
 
@@ -97,5 +102,24 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5
 }
 foreach entry [lrange [lsort -real -index 0 $found] 0 4] {
   say [format "hold %7.3f  %s -> %s" {*}$entry]
+}
+# clk register arrivals at the slow corner (clock gates and SRAM clock pins left out): the spread, the earliest and the latest
+if {$clocked} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    if {[string match *RM_IHPSG13* $cell] || [string match *lgcp* $cell]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  say [format "clk registers %d, slow-corner arrival %.3f to %.3f ns" [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0]]
+  foreach entry [concat [lrange $arrivals 0 2] [lrange $arrivals end-4 end]] {
+    say [format "arrival %.3f  %s" {*}$entry]
+  }
 }
 close $out

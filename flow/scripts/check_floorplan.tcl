@@ -356,12 +356,17 @@ foreach inst [$block getInsts] {
     lappend spare_muxes [centre_um $inst]
   }
 }
+# The TAP's boundary-scan cells (boundary, boundary_update, input_hold) stand beside their pads round the whole ring;
+# they are a unit of their own here, reported and not held to the reach, since a change there is a change of the
+# pad ring's test logic.
 set control_units {carrier_seq llr_tx spi_regs mbist clk_rst slot_writer smp_rx smp_fifo jtag_tap}
 set unit_registers [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^u_core\.u_([a-z_]+)\.} [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
     regexp {^u_core\.u_([a-z_]+)\.} [$inst getName] -> unit
-    if {$unit in $control_units} {
+    if {$unit eq "jtag_tap" && [regexp {\.(boundary|boundary_update|input_hold)(\\?\[|\$)} [$inst getName]]} {
+      dict lappend unit_registers boundary_cells [centre_um $inst]
+    } elseif {$unit in $control_units} {
       dict lappend unit_registers $unit [centre_um $inst]
     }
   }
@@ -383,6 +388,17 @@ foreach unit $control_units {
   set farthest_all [expr {max($farthest_all, $farthest)}]
   lappend unit_figures [format "%s %.0f" $unit $farthest]
 }
+set farthest_boundary 0.0
+foreach point [expr {[dict exists $unit_registers boundary_cells] ? [dict get $unit_registers boundary_cells] : {}}] {
+  lassign $point x y
+  set nearest 1e9
+  foreach mux $spare_muxes {
+    lassign $mux mx my
+    set nearest [expr {min($nearest, abs($mx - $x) + abs($my - $y))}]
+  }
+  set farthest_boundary [expr {max($farthest_boundary, $nearest)}]
+}
+lappend unit_figures [format "boundary-scan cells %.0f, not held" $farthest_boundary]
 set sequencer_points [expr {[dict exists $unit_registers carrier_seq] ? [dict get $unit_registers carrier_seq] : {}}]
 set near_sequencer 0
 if {[llength $sequencer_points] > 0} {

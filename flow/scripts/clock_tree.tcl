@@ -144,6 +144,16 @@ if {$llr_tap_near_pad} {
     if {![regexp {^u_core\.u_llr_tx\.llr_(data\\?\[\d+\\?\]|valid|last)\$} [$inst getName]]} {
       continue
     }
+    # a tap on the leaf itself needs a free place on it, within the kit's fanout limit of eight
+    if {$llr_tap_levels == 0} {
+      set sinks 0
+      foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        incr sinks [$iterm isInputSignal]
+      }
+      if {$sinks >= 8} {
+        continue
+      }
+    }
     lassign [centre_of $inst] x y
     set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
@@ -163,8 +173,10 @@ for {set level 0} {$level < $llr_tap_levels} {incr level} {
   set tap [[$driver findITerm A] getNet]
 }
 [$llr_clk_buffer findITerm A] connect $tap
-if {$llr_tap_near_pad && $paralleled ne "NULL"} {
-  lassign [$paralleled getLocation] x y
+# beside the driver that it parallels, or on a leaf tap beside the leaf's driver
+if {$llr_tap_near_pad} {
+  set beside [expr {$paralleled ne "NULL" ? $paralleled : [[$tap getFirstOutput] getInst]}]
+  lassign [$beside getLocation] x y
   $llr_clk_buffer setLocation $x $y
   $llr_clk_buffer setPlacementStatus PLACED
 }
@@ -173,6 +185,9 @@ puts "cts: llr_clk buffer tapped $level levels up from [$output_register getName
 set clock_pad_net [[[$block findInst u_pad_llr_clk] findITerm c2p] getNet]
 insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$clock_pad_net getName]] -load_pins [get_pins u_pad_llr_clk/c2p] -buffer_name llr_clk_pad_driver
 
+# With LLR_PAD_DRIVER, each data pad also gets that buffer between its delay cells and the pad, as the llr_clk pad has,
+# so that every pad of the port sees the same sharp edge.
+set llr_pad_driver [expr {[info exists ::env(LLR_PAD_DRIVER)] ? $::env(LLR_PAD_DRIVER) : ""}]
 set delay_cells {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_pad_llr_(data_\d+|valid|last)$} [$inst getName]]} {
@@ -183,11 +198,20 @@ foreach inst [$block getInsts] {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name [$inst getName]_delay
     lappend delay_cells [[[[$inst findITerm c2p] getNet] getFirstOutput] getInst]
   }
+  if {$llr_pad_driver ne ""} {
+    set pin [get_pins [$inst getName]/c2p]
+    insert_buffer -buffer_cell $llr_pad_driver -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name [$inst getName]_driver
+    lappend delay_cells [[[[$inst findITerm c2p] getNet] getFirstOutput] getInst]
+  }
 }
 foreach cell $delay_cells {
   $cell setDoNotTouch 1
 }
-puts "cts: [llength $delay_cells] delay cells on the LLR pads"
+if {$llr_pad_driver eq ""} {
+  puts "cts: [llength $delay_cells] delay cells on the LLR pads"
+} else {
+  puts "cts: [llength $delay_cells] delay cells and pad drivers on the LLR pads"
+}
 detailed_placement
 
 # constraints after the tree
@@ -339,6 +363,47 @@ if {[info exists ::env(SRAM_LEAD_MIN)]} {
     }
   }
   puts "cts: $lead_cells delay cells in front of SRAM read registers"
+}
+
+# LLR port registers
+# With LLR_PORT_BALANCE, the LLR output registers that the slow corner clocks more than that window before the latest
+# of them get a delay cell in front of them, round by round, so that the port's data leave within the window of each
+# other and the forwarded clock's offset holds for every pin. The latest port register is left alone.
+if {[info exists ::env(LLR_PORT_BALANCE)]} {
+  set port_window $::env(LLR_PORT_BALANCE)
+  set port_cells 0
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [get_pins -quiet {u_core.u_llr_tx.llr_data*/CLK u_core.u_llr_tx.llr_valid*/CLK u_core.u_llr_tx.llr_last*/CLK}] {
+      if {![string match {*$_DFF*} [get_full_name $pin]]} {
+        continue
+      }
+      lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set latest [lindex $arrivals end 0]
+    set groups [dict create]
+    foreach entry $arrivals {
+      lassign $entry arrival pin
+      if {$latest - $arrival <= $port_window} {
+        break
+      }
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $entry
+    }
+    puts [format "cts: LLR port round %d, %d registers from %.3f to %.3f ns, %d nets more than %.2f ns ahead" \
+      $round [llength $arrivals] [lindex $arrivals 0 0] $latest [dict size $groups] $port_window]
+    if {[dict size $groups] == 0} {
+      break
+    }
+    dict for {net entries} $groups {
+      set excess [expr {$latest - [lindex $entries 0 0] - $port_window}]
+      set cell [expr {$excess > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [lmap entry $entries {lindex $entry 1}] -buffer_name llr_port_skew
+      incr port_cells
+    }
+  }
+  puts "cts: $port_cells delay cells in front of LLR port registers"
 }
 detailed_placement
 estimate_parasitics -placement

@@ -82,6 +82,54 @@ if {$spare_east_groups > 0} {
   }
 }
 
+# With SPARE_REACH_UM, a further group goes beside the farthest register of any control unit that lies beyond that
+# Manhattan distance of every group, one at a time until none does, so that a change to the control logic finds a
+# spare mux within reach. The control units and the boundary-scan cells left out are those of the floorplan check
+# (flow/scripts/check_floorplan.tcl).
+if {[info exists ::env(SPARE_REACH_UM)]} {
+  # 60 um under the reach, because a group's muxes stand up to 50 um from its corner before legalization
+  set reach [expr {($::env(SPARE_REACH_UM) - 60.0) * $dbu}]
+  set control_units {carrier_seq llr_tx spi_regs mbist clk_rst slot_writer smp_rx smp_fifo jtag_tap}
+  set control_points {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_core\.u_([a-z_]+)\.} [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      regexp {^u_core\.u_([a-z_]+)\.} [$inst getName] -> unit
+      if {$unit ni $control_units} {
+        continue
+      }
+      if {$unit eq "jtag_tap" && [regexp {\.(boundary|boundary_update|input_hold)(\\?\[|\$)} [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      lappend control_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set added 0
+  while 1 {
+    set farthest ""
+    foreach point $control_points {
+      lassign $point x y
+      set nearest ""
+      foreach place $places {
+        lassign $place px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest ne "" && $nearest > $reach && ($farthest eq "" || $nearest > [lindex $farthest 0])} {
+        set farthest [list $nearest $x $y]
+      }
+    }
+    if {$farthest eq "" || $added >= 20} {
+      break
+    }
+    lappend places [lrange $farthest 1 2]
+    incr added
+  }
+  puts "spare: $added groups added within [expr {$reach / $dbu}] um of the control units' registers"
+}
+
 # the clk root and a tie-high net for the scan flops' resets
 if {$spare_scan_flops} {
   set clock_root [[[$block findInst u_pad_clk] findITerm p2c] getNet]

@@ -360,3 +360,107 @@ the testbench before it was taken into the specification.
        (``eco1_fill_*``, after eco1-4's pSD.b marker) is named too, and
        with it DRC finds no counted marker and ``frozen`` passes with 182
        named changes (rebuild-3)
+
+Release 2.0 (the 100 MHz grade)
+-------------------------------
+
+The section of the specification that plans the 100 MHz grade was reviewed
+against the requirements and the records of the released design, for faults
+against the budgets and limits, at the corners and at mode changes. Each
+fault was checked against the records, constraints and scripts before it was
+taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - A forwarded clock launched from a register clocked by ``clk`` can
+       change only once per 10.0 ns, so ``llr_clk`` would run at 50 MHz:
+       the decoder gets every second word, or each word held two cycles
+       takes a 64-QAM carrier to about 2,298 cycles against 1,250, and the
+       ``-divide_by 1`` generated clock is no longer true.
+     - serious
+     - ``llr_clk`` stays ``clk`` itself, taken from the leaf that clocks the
+       LLR output register nearest its pad through the ``llr_tx`` clock
+       buffer beside that leaf's driver, and leaves through a pad of the
+       data pads' type with the same ``sg13g2_buf_16`` driver; three delay
+       cells in front of each data pad's driver set the offset, derived in
+       the integration notes.
+     - Sign-off port budgets of ``camborne_demod_100`` at both corners in
+       ``func``, ``mbist`` and ``capture``; the virus run's
+       ``carrier_cycles``.
+     - open: at the clock tree stage (g100-cts-4, one corner a session)
+       hold +0.126 ns at the fast corner and setup +0.971 ns at the slow
+       corner; ``carrier_cycles`` 1,193 on the RTL at 10.0 ns; sign-off not
+       yet run
+   * - G2
+     - Judged at placement with ideal clocks, the SRAM read registers and
+       the LLR pins read about -0.15 and -1.23 ns at 10.0 ns, because their
+       early tap and offset come only with the tree; a pipeline stage on
+       the read path would change the 4-cycle read latency of the lane
+       schedule, and repair would spend area chasing both.
+     - serious
+     - Pipeline changes are decided on register-to-register slack after the
+       tree with propagated clocks; the SRAM reads and the LLR pins are
+       judged only after the tree.
+     - The grade's placement and clock tree records (``make
+       g100-report-paths``, ``tools/path_report.tcl``); sign-off ``slack``.
+     - open: at placement the reads read -0.146 ns and the LLR pins -0.370
+       ns with register to register at +0.926 ns (g100-place-1); after the
+       tree the reads have +0.30 ns or more and register to register +0.730
+       ns (g100-cts-4), so no pipeline change was made; sign-off not yet run
+   * - G3
+     - ECO 1 added 27 cells, not 22: besides the muxes, 3 buffers for a
+       ninth load and 2 diodes on the marker nets, which ran 1.8 mm from
+       the centre spares to the east strip. Spares only in the centre would
+       need new diodes again, and a spare flop with its clock and reset
+       tied low shifts nothing on a chain.
+     - minor
+     - Six muxes and one antenna diode a group; five groups along the east
+       strip beside the LLR output registers and more beside any control
+       unit's register beyond reach; the spare flops are scan flops on the
+       chains, clocked from a tree leaf within the fanout limit, reset tied
+       high, no do-not-touch mark.
+     - The floorplan check's spare count and reach (every control unit's
+       registers within 300 um of a spare mux, and 22 spare muxes within
+       300 um of the sequencer); the scan shift check on the grade's
+       database with the spare flops on the chains.
+     - open: the floorplan check's reach figure is in force for the grade;
+       the run that adds the reach-driven groups is g100-cts-5; sign-off and
+       the scan shift check not yet run
+   * - G4
+     - ``constraints/ports.sdc`` bounded ``rst_n``, ``trst_n`` and
+       ``spi_miso`` with a literal 11.428 ns whose reason is one core
+       period, so a grade that changes only the clock period keeps an untrue
+       reason. Every make stamp of release 1.0 and ECO 1 hashes the
+       constraint files, so changing their text reruns both builds.
+     - minor
+     - The bounds read the core period variable (``core_period``); the
+       four-state bench stays at its locked 11.428 ns, which a zero-delay run
+       does not depend on; one rebuild of release 1.0 and ECO 1 shows their
+       final netlists and databases unchanged.
+     - That rebuild's record; sign-off ``exceptions`` and ``sdc`` of every
+       configuration.
+     - open: an early sign-off run of release 1.0 reads the same effective
+       SDC as rebuild-3 in every mode and corner; the rebuild (run
+       g4-rebuild) is in progress
+   * - G5
+     - The +1.452 ns internal slack is release 1.1's (rebuild-3), not
+       release 1.0's, and the +0.75 ns SRAM read margin assumed a 0.7 ns
+       lead where the macro tree arrives about 0.6 ns ahead, about +0.45 ns
+       less the on-chip variation of unshared branches.
+     - minor
+     - Figures cited from their runs; the read margin stated as about
+       +0.45 ns, and set per macro by the clock tree's SRAM lead step.
+     - The grade's clock tree record: read slack per macro at the slow
+       corner.
+     - open: per macro +0.298 to +0.568 ns on the slot buffer at the tree
+       with a 0.6 ns lead (g100-cts-4), and -0.077 ns at global route, so
+       the lead is now 1.0 ns; sign-off not yet run

@@ -731,3 +731,102 @@ grid, IR drop, DRC and LVS. Project scripts cover the rest:
 
 Figures that rest on an abstract or typical-only SRAM view are reported as
 estimates.
+
+The 100 MHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 is a second speed grade: release 1.1's function (with ECO 1's
+reserved-carrier marker), laid out again and closed with ``clk`` and
+``llr_clk`` at 10.0 ns (100 MHz). It is pin-for-pin and package compatible
+with release 1.x. ``ID`` (0xCD02) and the IDCODE version (2) are release
+1.1's, because the function is the same; the part marking tells the grades
+apart.
+
+Targets
+~~~~~~~
+
+Every target of the table above holds in its own units, with the core
+clock at 10.0 ns: setup and hold in every mode at the slow and fast corners
+with 0.35/0.05 ns uncertainty and 5% on-chip variation, ``smp_clk`` at
+20 ns, shift at 25 MHz and ``tck`` at 100 ns; the sample port's 9/2 ns, the
+LLR port's 5 ns setup and 0 ns hold at ``llr_clk``'s pin, the TAP's 40 ns;
+clock insertion at most 3.5 ns and skew at most 0.6 ns; the IR limit; the
+power ratio; at most 1,250 cycles between carriers (12.5 us) and 17,500
+cycles of slot latency (0.175 ms); memory BIST, scan, DRC, LVS, antennas,
+mutants and coverage. Dynamic power scales with the clock, so the virus's
+core power is about 14% above release 1.x's and the grid stays as it is.
+
+What changes
+~~~~~~~~~~~~
+
+Constraints
+  The constraint files are release 1.x's. They take the core period from
+  one variable: ``CORE_PERIOD_NS`` where the grade names it (its make
+  targets pass it to the flow, and its sign-off configuration to each
+  mode), else 11.428 ns. The bounds of one core period on ``rst_n``,
+  ``trst_n`` and ``spi_miso`` read the same variable.
+
+Synthesis and placement
+  Synthesis maps for 10.0 ns, and placement and repair run at 10.0 ns from
+  the first run. Die, pad ring, pinout, macro places and orientations are
+  release 1.x's. The grade's logic fits the same core at 53.0% utilization
+  with macros at the stitched placement (release 1.x: 52.9%).
+
+Clock tree
+  The builder and its settings are release 1.x's. Three steps are added
+  after the skew step:
+
+  * SRAM lead. The read path has no logic: ``A_DOUT`` comes 9.05 ns after
+    ``A_CLK`` at the slow corner and is registered in the wrapper. Each
+    macro's read registers are clocked at least 1.0 ns after its ``A_CLK``
+    (a delay cell in front of them on each leaf net, round by round), so the
+    read path closes at 10.0 ns while the macro keeps the early clock that
+    its input hold takes. The paths from the read registers have over 3 ns
+    to spare, so the later clock costs nothing there.
+  * LLR port balance. The 34 LLR output registers are clocked within 0.1 ns
+    of the latest of them at the slow corner, so that one offset serves
+    every pin and the port's registers stay within sign-off's 300 ps of
+    their mean.
+  * Forwarded clock. ``llr_clk`` is taken from the leaf that clocks the LLR
+    output register nearest the ``llr_clk`` pad (one with a free place on
+    its leaf, within the fanout limit of eight), through the ``llr_tx``
+    clock buffer placed beside that leaf's driver, so that the tree's delay
+    is common to clock and data up to the leaf. A ``sg13g2_buf_16`` drives
+    every pad of the port, the ``llr_clk`` pad included, so that the pads
+    see the same edge, and three ``sg13g2_dlygate4sd3_1`` delay cells in
+    front of each data pad's driver make the data change after ``llr_clk``
+    at the pins. The window and its margins at both corners are derived in
+    the integration notes (LLR port timing, release 2.0).
+
+Spare cells
+  Each group holds six ``sg13g2_mux2_2`` (release 1.x: one), one
+  ``sg13g2_antennanp`` diode and, as its flop, a ``sg13g2_sdfrbp_1`` scan
+  flop. Groups go into every other dense 150 um bin as in release 1.x, five
+  more along the east strip beside the LLR output registers, and further
+  groups beside any control unit's register that lies more than 240 um from
+  every group, so that each control unit's registers lie within 300 um of a
+  spare mux. The control units are the sequencer, LLR transmitter, SPI
+  registers, BIST, clock and reset, slot writer, sample receiver and FIFO,
+  and the TAP controller; the TAP's boundary-scan cells, which stand beside
+  their pads round the ring, are reported and not held to the reach. The
+  spare scan flops are stitched into the chains, clocked from a tree leaf
+  within the fanout limit, with their reset tied high and their data tied
+  low, and without a do-not-touch mark, so that a metal-only change that
+  uses one keeps full scan.
+
+Pipeline
+  No RTL change was needed: after the clock tree, with propagated clocks,
+  the worst register-to-register path has +0.73 ns at 10.0 ns (run
+  g100-cts-4), and the phase loop keeps its 6 cycles and the buffers their
+  4-cycle read latency.
+
+The bench at 10.0 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the bench that signed release 1.1, unchanged, with
+``+period_ns=10.0``. Its marker run plans each MBIST load with a delay of
+9.5 ``clk`` cycles from the falling ``tck`` edge of Update-IR, a figure
+measured at 11.428 ns. The TAP sets its MBIST request on the next rising
+``tck`` edge, 50 ns later, which is 4.375 cycles at 11.428 ns and 5 cycles at
+10.0 ns, so the marker run fails at 10.0 ns on the unchanged design. The
+design's behaviour does not change with the period; the bench's figure does.

@@ -29,3 +29,11 @@ eco1-4,ECO 1 sign-off in make signoff on a clean clone (every check but DRC: one
 eco1-5,ECO 1 stage again with the one-site gaps beside new cells filled (19 fill cells; frozen and project checks pass; DRC: every part but extra 0 ended with no counted marker),1.459,0.000,0.029,0,not finished,,,eco1-5.rst
 rebuild-3,make signoff on the clean clone with ECO 1 (no stage redone): SIGNOFF PASS on camborne_demod and camborne_demod_eco1 and every project check passed on both databases,0.491,0.000,0.014,0,0,906208,,rebuild-3.rst
 release-1.1,release run of ECO 1 on rebuild-3's ECO database (SIGNOFF PASS),0.491,0.000,0.014,0,0,906208,,release-1.1.rst
+g100-place-1,place (100 MHz grade; ideal clocks),-0.370,-73.849,-0.152,,,,,g100-place-1.rst
+g100-cts-1,clock tree (grade; release 1.x tree with the llr_clk tap at the leaf's depth),-0.006,-0.019,-0.096,,,,,g100-cts-1.rst
+g100-cts-2,clock tree (grade; SRAM lead 0.6 ns; tap beside the pad),0.295,0.000,-0.181,,,,,g100-cts-1.rst
+g100-cts-3,clock tree (grade; LLR port registers balanced),0.295,0.000,-0.181,,,,,g100-cts-1.rst
+g100-cts-4,clock tree (grade; leaf tap; pad drivers; three delay cells),0.298,0.000,-0.096,,,,,g100-cts-1.rst
+g100-grt-1,global route (grade; on g100-cts-4),-0.069,-2.852,0.033,0,,,,g100-grt-1.rst
+g100-cts-5,clock tree (grade; SRAM lead 1.0 ns; spares within reach),0.677,0.000,-0.183,,,,,g100-cts-1.rst
+g100-grt-2,global route (grade; on g100-cts-5),0.121,0.000,-0.226,0,,5049029,,g100-grt-1.rst

@@ -372,34 +372,33 @@ foreach inst [$block getInsts] {
   }
 }
 set reach [expr {[info exists ::env(SPARE_REACH_UM)] ? $::env(SPARE_REACH_UM) : ""}]
-set farthest_all 0.0
-set unit_figures {}
-foreach unit $control_units {
+# the farthest of a unit's registers from its nearest spare mux
+proc farthest_from_muxes {points muxes} {
   set farthest 0.0
-  foreach point [expr {[dict exists $unit_registers $unit] ? [dict get $unit_registers $unit] : {}}] {
+  foreach point $points {
     lassign $point x y
     set nearest 1e9
-    foreach mux $spare_muxes {
+    foreach mux $muxes {
       lassign $mux mx my
       set nearest [expr {min($nearest, abs($mx - $x) + abs($my - $y))}]
     }
     set farthest [expr {max($farthest, $nearest)}]
   }
+  return $farthest
+}
+proc unit_points {unit} {
+  return [expr {[dict exists $::unit_registers $unit] ? [dict get $::unit_registers $unit] : {}}]
+}
+set farthest_all 0.0
+set unit_figures {}
+foreach unit $control_units {
+  set farthest [farthest_from_muxes [unit_points $unit] $spare_muxes]
   set farthest_all [expr {max($farthest_all, $farthest)}]
   lappend unit_figures [format "%s %.0f" $unit $farthest]
 }
-set farthest_boundary 0.0
-foreach point [expr {[dict exists $unit_registers boundary_cells] ? [dict get $unit_registers boundary_cells] : {}}] {
-  lassign $point x y
-  set nearest 1e9
-  foreach mux $spare_muxes {
-    lassign $mux mx my
-    set nearest [expr {min($nearest, abs($mx - $x) + abs($my - $y))}]
-  }
-  set farthest_boundary [expr {max($farthest_boundary, $nearest)}]
-}
+set farthest_boundary [farthest_from_muxes [unit_points boundary_cells] $spare_muxes]
 lappend unit_figures [format "boundary-scan cells %.0f, not held" $farthest_boundary]
-set sequencer_points [expr {[dict exists $unit_registers carrier_seq] ? [dict get $unit_registers carrier_seq] : {}}]
+set sequencer_points [unit_points carrier_seq]
 set near_sequencer 0
 if {[llength $sequencer_points] > 0} {
   set sx [expr {[tcl::mathop::+ {*}[lmap point $sequencer_points {lindex $point 0}]] / [llength $sequencer_points]}]

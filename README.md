@@ -35,6 +35,16 @@ The release run release-1.1,
 PASS on the same ECO database with no pending row and every figure within
 its record (commit `e21f9dd`, `runs/release-1.1.rst`).
 
+**Release 2.0, the 100 MHz grade: in progress, not signed off.** Release
+1.1's function is being laid out again with `clk` and `llr_clk` at 10.0 ns
+(`grade100/README.rst`, *Specification*, section The 100 MHz grade). The
+grade's flow has run through global routing (runs g100-place-1, g100-cts-1
+to g100-cts-4, g100-grt-1; `runs/`); routing, the closing rounds and its
+sign-off are open, and so is the rebuild of releases 1.0 and 1.1 on the
+changed constraint and stage files (run g4-rebuild). The locked bench's
+marker run fails at 10.0 ns for a cause of the bench's own, which stands in
+`signoff/pending` (below).
+
 ## Targets and measured figures
 
 Release 1.0:
@@ -234,6 +244,58 @@ Listed but not pending, since the mutant check passes: two survivors of the
 the pins beyond what the interface specification allows (`tb/README.rst`),
 so no test written from it can catch them.
 
+### Release 2.0 (the 100 MHz grade)
+
+Closed:
+- The grade's locked limits (`signoff/camborne_demod_100.limits.toml`) and
+  its configuration `signoff/camborne_demod_100.toml`, whose modes read
+  release 1.x's constraints with `CORE_PERIOD_NS` at 10.0.
+- The constraints take the core period from one variable, the bounds of one
+  core period on `rst_n`, `trst_n` and `spi_miso` included (review row G4).
+  An early sign-off run of release 1.0 on these files reads the same
+  effective SDC as rebuild-3 in every mode and corner, apart from the
+  propagated-clock lines that an early run leaves out.
+- The grade's frame: design file (`grade100/design.json`), flow settings
+  (`flow/config_100.mk`, `flow/stages_100.mk`), `make g100-TARGET` at seven
+  threads, `make signoff-1.0`, `signoff-1.1`, `signoff-2.0`, and the CI steps.
+  Each shared stage script keeps release 1.x's behaviour by default: the
+  stitched placement and the clock tree of release 1.0 rebuilt from them are
+  byte-equal to rebuild-3's (run g4-rebuild, in progress).
+- Placement and clock tree at 10.0 ns (runs g100-place-1 and g100-cts-1 to
+  g100-cts-4): register to register +0.926 ns at placement and +0.730 ns
+  after the tree, so no RTL change; SRAM reads +0.30 to +0.57 ns after the
+  tree with a per-macro lead step; the LLR port with its tap on the leaf
+  next to its pad, a `sg13g2_buf_16` in front of every pad and three delay
+  cells a data pad, at +0.126 ns hold (fast) and +0.971 ns setup (slow) in
+  the tree stage's estimate; spare groups with six muxes, a diode and a scan
+  flop on the chains.
+
+Open:
+- The grade's routing, ECO and closing rounds, its project checks and its
+  sign-off; the release run.
+- `camborne_demod_100:bench:run/test=marker`: the locked bench plans MBIST
+  to act 9.5 `clk` cycles after Update-IR, a figure measured at 11.428 ns;
+  at 10.0 ns the TAP's request, set half a `tck` period after Update-IR,
+  acts one cycle later, and the marker run fails (`grade100/README.rst`).
+  The same miss will show in the gate-level and mutant runs of the grade's
+  sign-off. The bench is locked for this grade, so the row stands until the
+  bench changes.
+- Review rows G1 to G5 (`doc/design_review.rst`) stay open until the
+  grade's sign-off gives their figures.
+- The LLR port window of the integration notes is derived from sign-off's
+  figures, which the grade does not have yet.
+
+Where each check of the grade runs:
+
+| Check | Where |
+|---|---|
+| sign-off `lock`, `design`, `bench` | `.ci/run` at every landing, and `make signoff-2.0` |
+| sign-off `sdc`, `constrained`, `exceptions` (early, on the stitched placement) | `.ci/run` (`--early build/g100/3_5_scan.odb`) |
+| flow through synthesis, placement and scan stitching at 10.0 ns | `.ci/run` (`make g100-scan`) |
+| every other sign-off check (mutants, coverage, gate-level runs, equivalence, timing in every mode and corner, layout, power, IR, DRC, LVS, goals) | `make signoff-2.0` (`signoff run signoff/camborne_demod_100.toml`) |
+| floorplan, chains, spare count and reach, pinout | `.ci/run` on the stitched placement (`make g100-check-floorplan`), and `make g100-project-checks` on the final database |
+| clock insertion and skew, scan shift, four-state reset run, TopMetal2 spacing, signal layers, power ratio | `make g100-project-checks`, run by `make signoff-2.0` |
+
 ## Release 1.0
 
 Release 1.0 is commit `a1a04e6`: its RTL, constraints and flow scripts, and
@@ -290,7 +352,7 @@ module (`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing test: `signoff run signoff/camborne_demod.toml --only lock,design,bench,mutants,coverage`, `make ci-flow`, the early sign-off run on the stitched placed database, the floorplan and scan check, and ECO 1's lock, design and bench groups on the patched copy (`signoff run signoff/camborne_demod_eco1.toml --only lock,design,bench`). It prints `N passed, N failed`. ECO 1's mutants and coverage run in `make signoff`, in the whole run of its configuration. |
+| `bash .ci/run` | The landing test: `signoff run signoff/camborne_demod.toml --only lock,design,bench,mutants,coverage`, `make ci-flow`, the early sign-off run on the stitched placed database, the floorplan and scan check, ECO 1's lock, design and bench groups on the patched copy (`signoff run signoff/camborne_demod_eco1.toml --only lock,design,bench`), and the 100 MHz grade's lock, design and bench groups, its flow through global placement and scan stitching at 10.0 ns (`make g100-scan`), the early sign-off run on that database and its floorplan check (`make g100-check-floorplan`). It prints `N passed, N failed`. ECO 1's mutants and coverage run in `make signoff`, in the whole run of its configuration. |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `close`, `final` | The flow's stages, each saving a database under `build/flow/`; a stage is redone when the content of its inputs changes. `eco` runs two rounds of repair on extracted parasitics (`5_3_eco.odb`, `5_4_eco.odb`) and reroutes any net that extraction finds open (`5_5_opens.odb`). `close` runs two closing rounds (`5_6_close.odb`, `5_7_close.odb`) that judge the routed layout on its extraction at sign-off's slow and fast factors and make only the changes that it asks for (`runs/close-1.rst`). |
 | `make build/flow/6_final.gds` | The GDS: the stock merge, then the seal ring and fill (`flow/scripts/finish_gds.sh`). |
 | `make views` | Hand-off views of release 1.0 in `build/flow/handoff/` and of release 1.1 (the ECO database) in `build/eco1/handoff/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners (one session each), netlist, the SDC of every mode, the scan chain list, and a manifest with the commit and each view's checksum. `HANDOFF_RUN` and `ECO1_HANDOFF_RUN` name the runs that the two manifests give; `make views VIEWS_ECO1=` writes release 1.0's alone. |
@@ -300,6 +362,9 @@ module (`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make eco1-checks` | The project's checks on the ECO database, with the patched bench for the power ratio. |
 | `make project-checks` | The project's checks on the final layout: floorplan and chains (`check-floorplan-final`), clock insertion and skew (`check-clock`), scan shift through every chain (`check-scan`), four-state reset run in Icarus (`check-xprop`), TopMetal2 spacing (`check-tm2`), virus-to-workload power ratio (`check-power-ratio`), signal and clock wiring on Metal1 to Metal5 (`check-layers`, seen to fail on bad copies of the database by `make test-layers`). |
 | `make report-llr-port` | LLR port timing one corner at a time after the clock tree. |
+| `make report-paths REPORT_DB=...` | Worst paths by kind on a stage's database (`tools/path_report.tcl`): register to register, SRAM read and each macro's read, input setup and input hold, recovery, the clk registers' arrival spread; into `reports/paths_STAGE.txt`. |
+| `make g100-TARGET` | Any target above on the 100 MHz grade: its folder `build/g100`, design file `grade100/design.json`, flow settings `flow/config_100.mk` and `flow/stages_100.mk`, and `CORE_PERIOD_NS=10.0`, at seven threads (`make g100-place`, `g100-cts`, `g100-final`, `g100-project-checks`, `g100-views`, `g100-report-paths` and so on). `make g100-src` copies release 1.1's patched sources into `build/g100/src` with any `grade100/*.patch`. |
+| `make signoff-1.0`, `signoff-1.1`, `signoff-2.0` | One release each: its sign-off (`signoff-release`, `signoff-eco1`, `signoff-100`) and its project checks. `make signoff` runs the three in turn; each takes a working session of its own on this machine. |
 | `make images`, `make image-place` | The layout picture of the final database, and the placed picture of the stitched placement. |
 | `make pinout`, `make test-pinout` | The pinout document from the final database, and its comparison seen to fail on a changed copy. |
 | `make ir-map`, `make timing-excerpts` | The VDD and VSS drop maps and the timing excerpts of a sign-off run (`SIGNOFF_OUT=...`, and `SIGNOFF_CONFIG=signoff/camborne_demod_eco1.toml` for a run of ECO 1). |
@@ -320,7 +385,8 @@ own clock-slew script runs; sign-off's own clock-slew limit applies.
 | `tests/cases/` | the model's self-test and the bad inputs that each project check is seen to fail on |
 | `constraints/` | SDC by mode, and the flow's own |
 | `flow/` | ORFS configuration and the project's own OpenROAD and KLayout stages |
-| `signoff/` | sign-off configurations of release 1.0 and ECO 1 with their shared settings, the specification's locked limits, the pending list |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1 and the 100 MHz grade with their shared settings, the specification's locked limits, the pending list |
 | `eco/` | ECO 1: the RTL, model and bench patches, the patched design file, and the ECO stage's scripts |
+| `grade100/` | the 100 MHz grade: its design file and notes |
 | `runs/` | the run table and a record of each decisive run |
 | `tools/` | project checks and the phasor table generator |

@@ -411,6 +411,79 @@ Group 0 is not used, because the router found no access point on one of its
 pins when its tie net was routed again. Three tie cells whose every load
 went to the patch have an open output.
 
+Release 2.0 (the 100 MHz grade)
+-------------------------------
+
+Release 2.0 runs ``clk`` and ``llr_clk`` at 100 MHz (10.0 ns) with release
+1.1's function, pins, pin order, package, ``ID`` and IDCODE. For the board
+the differences are the clock frequency, the LLR port's timing below, and
+the slot latency in time: at most 17,500 ``clk`` cycles, 0.175 ms. The
+sample port (50 MHz), the SPI port and the TAP are unchanged.
+
+LLR port timing, release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``llr_clk`` is still ``clk`` forwarded, but from the tree's leaf level: it
+is taken from the leaf that clocks the LLR output register nearest the
+``llr_clk`` pad, through the ``llr_tx`` clock buffer beside that leaf's
+driver, the boundary-scan gate and a ``sg13g2_buf_16`` into its pad. Every
+data, ``llr_valid`` and ``llr_last`` path runs from its output register
+(clocked within 0.1 ns of the other port registers) through the
+boundary-scan gate and the scan output mux, three ``sg13g2_dlygate4sd3_1``
+delay cells and a ``sg13g2_buf_16`` into a pad of the same type. The tree is
+common to clock and data down to the branch that splits the port's leaves,
+the leaf stages are balanced, and the pads see the same driver.
+
+The window that the decoder needs is that the data change no earlier than
+0.05 ns (hold uncertainty, over the 0 ns hold) and no later than
+10.0 - 5.0 - 0.35 = 4.65 ns after ``llr_clk`` rises at the pins, with 5% on
+the parts that clock and data do not share. At the fast corner the hold
+side binds: the data pad's falling edge is about 0.43 ns faster than the
+clock pad's rising edge (1.08 against 1.51 ns at 5 pF in the tree stage's
+estimate), and the three delay cells (about 0.76 ns there) cover it. At the
+slow corner the setup side binds, because the delay cells slow down by
+about 2.5 times from the fast corner to the slow one (about 1.9 ns at the
+slow corner). In the clock tree stage's estimate of run g100-cts-5 the
+offset leaves 0.297 ns of hold at the fast corner and 0.725 ns of setup at
+the slow corner. The sign-off figures of the grade, which replace these,
+are open.
+
+Spare cells, release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's layout places 49 spare groups (931 cells and their tie cells,
+run g100-cts-5's stitched placement): one in every other dense 150 um bin
+as in release 1.x (41), five along the east strip beside the LLR output
+registers, and three beside control registers that lay more than 240 um
+from every group. Each holds:
+
+===================  =====
+Cell                 Count
+===================  =====
+``sg13g2_nand2_2``   2
+``sg13g2_nor2_2``    2
+``sg13g2_inv_4``     2
+``sg13g2_buf_4``     1
+``sg13g2_and2_2``    1
+``sg13g2_mux2_2``    6
+``sg13g2_a21oi_2``   1
+``sg13g2_o21ai_1``   1
+``sg13g2_xor2_1``    1
+``sg13g2_antennanp`` 1
+``sg13g2_sdfrbp_1``  1
+===================  =====
+
+The gates and the diode are marked do not touch, with every gate input tied
+low and the diode left open. The flop is a scan flop on a chain: its clock
+comes from a tree leaf within the fanout limit, its reset is tied high and
+its data input low, and it carries no do-not-touch mark, so a metal-only
+change that uses it keeps full scan. Every register of the sequencer, LLR
+transmitter, SPI registers, BIST, clock and reset logic, slot writer,
+sample receiver and FIFO, and TAP controller lies within 245 um of a spare
+mux, and 24 spare muxes lie within 300 um of the sequencer's registers
+(ECO 1 needed 22 there). The TAP's boundary-scan cells, which stand beside
+their pads round the ring, lie up to 474 um from one.
+
 Hand-off views
 --------------
 

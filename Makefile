@@ -189,9 +189,10 @@ HANDOFF_MODES = func mbist shift capture
 HANDOFF_RUN ?= $(notdir $(FLOW_PATH))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/camborne_demod,.gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt)
-# and release 1.1's views (eco1-views below)
+# and release 1.1's views (eco1-views below) and release 2.0's (g100-handoff below)
 VIEWS_ECO1 ?= 1
-views: $(HANDOFF)/manifest.txt $(if $(VIEWS_ECO1),eco1-views)
+VIEWS_G100 ?= 1
+views: $(HANDOFF)/manifest.txt $(if $(VIEWS_ECO1),eco1-views) $(if $(VIEWS_G100),g100-handoff)
 
 
 # written on every call, so that it names the run and commit given
@@ -434,7 +435,7 @@ G100_PATCHES = $(sort $(wildcard grade100/*.patch))
 G100_HANDOFF_RUN ?= g100
 G100_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(G100_DIR) DESIGN_JSON=grade100/design.json \
 	FLOW_CONFIG=flow/config_100.mk STAGE_SETTINGS=flow/stages_100.mk CORE_PERIOD_NS=$(G100_PERIOD_NS) \
-	CHECK_WORK=$(G100_DIR)/checks CHECK_DESIGN=grade100/design.json VIEWS_ECO1= HANDOFF_RUN=$(G100_HANDOFF_RUN) \
+	CHECK_WORK=$(G100_DIR)/checks CHECK_DESIGN=grade100/design.json VIEWS_ECO1= VIEWS_G100= HANDOFF_RUN=$(G100_HANDOFF_RUN) \
 	NUM_CORES=$(G100_CORES)
 
 .PHONY: g100-src
@@ -449,6 +450,11 @@ $(G100_DIR)/src/patched: $(ECO_DIR)/src/patched $(G100_PATCHES)
 
 g100-%: $(G100_DIR)/src/patched FORCE
 	$(G100_MAKE) $*
+
+# release 2.0's hand-off views in build/g100/handoff, with a manifest that names G100_HANDOFF_RUN
+.PHONY: g100-handoff
+g100-handoff: $(G100_DIR)/src/patched
+	$(G100_MAKE) views
 
 # sign-off of the grade, and of each release with its project checks, one configuration a target
 .PHONY: signoff-100 signoff-1.0 signoff-1.1 signoff-2.0

@@ -25,7 +25,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 PLACE_SDC_FILES = $(filter-out constraints/flow_clocked.sdc,$(SDC_FILES))
 VIEW_SCRIPT = flow/scripts/views.tcl
 
-.PHONY: ir-map synth floorplan place scan cts report-paths report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco close final views check-clock check-scan check-xprop project-checks signoff signoff-release signoff-eco1 ci-flow check-floorplan check-constraints images clean-flow FORCE
+.PHONY: gds ir-map synth floorplan place scan cts report-paths report-llr-port check-tm2 check-power-ratio test-tm2 grt route eco close final views check-clock check-scan check-xprop project-checks signoff signoff-release signoff-eco1 ci-flow check-floorplan check-constraints images clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -37,6 +37,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_4_eco.odb
 close: $(FLOW_DIR)/5_7_close.odb
 final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # content stamps
 # a stamp is rewritten only when the hashes of its files change, so a touched but unchanged file redoes no stage

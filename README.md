@@ -354,7 +354,7 @@ module (`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `bash .ci/run` | The landing test: `signoff run signoff/camborne_demod.toml --only lock,design,bench,mutants,coverage`, `make ci-flow`, the early sign-off run on the stitched placed database, the floorplan and scan check, ECO 1's lock, design and bench groups on the patched copy (`signoff run signoff/camborne_demod_eco1.toml --only lock,design,bench`), and the 100 MHz grade's lock, design and bench groups, its flow through global placement and scan stitching at 10.0 ns (`make g100-scan`), the early sign-off run on that database and its floorplan check (`make g100-check-floorplan`). It prints `N passed, N failed`. ECO 1's mutants and coverage run in `make signoff`, in the whole run of its configuration. |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `close`, `final` | The flow's stages, each saving a database under `build/flow/`; a stage is redone when the content of its inputs changes. `eco` runs two rounds of repair on extracted parasitics (`5_3_eco.odb`, `5_4_eco.odb`) and reroutes any net that extraction finds open (`5_5_opens.odb`). `close` runs two closing rounds (`5_6_close.odb`, `5_7_close.odb`) that judge the routed layout on its extraction at sign-off's slow and fast factors and make only the changes that it asks for (`runs/close-1.rst`). |
-| `make build/flow/6_final.gds` | The GDS: the stock merge, then the seal ring and fill (`flow/scripts/finish_gds.sh`). |
+| `make build/flow/6_final.gds`, `make gds` | The GDS: the stock merge, then the seal ring and fill (`flow/scripts/finish_gds.sh`); `make g100-gds` builds the grade's. |
 | `make views` | Hand-off views of release 1.0 in `build/flow/handoff/`, of release 1.1 (the ECO database) in `build/eco1/handoff/` and of release 2.0 (the grade) in `build/g100/handoff/` (`make g100-handoff`; `G100_HANDOFF_RUN` names its run, `VIEWS_G100=` leaves it out): GDS, LEF, Liberty and SPEF at the slow, typical and fast corners (one session each), netlist, the SDC of every mode, the scan chain list, and a manifest with the commit and each view's checksum. `HANDOFF_RUN` and `ECO1_HANDOFF_RUN` name the runs that the two manifests give; `make views VIEWS_ECO1=` writes release 1.0's alone. |
 | `make signoff` | Rebuilds release 1.0 to GDS and applies ECO 1, runs `signoff run ... --record` on `signoff/camborne_demod.toml` and then on `signoff/camborne_demod_eco1.toml` (`make signoff-release`, `make signoff-eco1`; figures into `runs/signoff.csv`, logs in `build/signoff_*.log`), then the project's own checks on both databases (`project-checks`, `eco1-checks`), and fails if any fails. The two runs are not run side by side because each holds about 20 GB at its peak. |
 | `make eco-src`, `make build/eco1/synth/1_synth.v` | Release 1.0's RTL, model and bench with the patches of `eco/` applied, in `build/eco1/src`, and that RTL synthesized alone: the netlist that the ECO database must equal. |

@@ -37,3 +37,5 @@ g100-cts-4,clock tree (grade; leaf tap; pad drivers; three delay cells),0.298,0.
 g100-grt-1,global route (grade; on g100-cts-4),-0.069,-2.852,0.033,0,,,,g100-grt-1.rst
 g100-cts-5,clock tree (grade; SRAM lead 1.0 ns; spares within reach),0.677,0.000,-0.183,,,,,g100-cts-1.rst
 g100-grt-2,global route (grade; on g100-cts-5),0.121,0.000,-0.226,0,,5049029,,g100-grt-1.rst
+g4-rebuild-1,release 1.0 and ECO 1 rebuilt on the period variable and the stage settings (final netlists and databases equal to rebuild-3's),1.460,0.000,0.026,0,,,,g4-rebuild-1.rst
+g100-route-1,detailed route (grade; on g100-grt-2),,,,0,0,,,g100-route-1.rst

@@ -449,8 +449,12 @@ taken into the plan.
      - That rebuild's record; sign-off ``exceptions`` and ``sdc`` of every
        configuration.
      - open: an early sign-off run of release 1.0 reads the same effective
-       SDC as rebuild-3 in every mode and corner; the rebuild (run
-       g4-rebuild) is in progress
+       SDC as rebuild-3 in every mode and corner; rebuilt from placement on
+       commit ``1dcb98a``, release 1.0's and ECO 1's final netlists and
+       databases are byte-equal to rebuild-3's (g4-rebuild-1); the stage
+       settings added after that commit, off by default, are rebuilt with
+       the grade's release, and sign-off's ``exceptions`` and ``sdc`` of
+       every configuration are not yet run
    * - G5
      - The +1.452 ns internal slack is release 1.1's (rebuild-3), not
        release 1.0's, and the +0.75 ns SRAM read margin assumed a 0.7 ns

@@ -38,10 +38,13 @@ its record (commit `e21f9dd`, `runs/release-1.1.rst`).
 **Release 2.0, the 100 MHz grade: in progress, not signed off.** Release
 1.1's function is being laid out again with `clk` and `llr_clk` at 10.0 ns
 (`grade100/README.rst`, *Specification*, section The 100 MHz grade). The
-grade's flow has run through global routing (runs g100-place-1, g100-cts-1
-to g100-cts-4, g100-grt-1; `runs/`); routing, the closing rounds and its
-sign-off are open, and so is the rebuild of releases 1.0 and 1.1 on the
-changed constraint and stage files (run g4-rebuild). The locked bench's
+grade's flow has run through detailed routing (runs g100-place-1,
+g100-cts-1 to g100-cts-5, g100-grt-1 and -2, g100-route-1; `runs/`); its
+ECO and closing rounds and its sign-off are open. Releases 1.0 and 1.1,
+rebuilt on the changed constraint and stage files of commit `1dcb98a`, give
+final netlists and databases byte-equal to rebuild-3's (run g4-rebuild-1);
+the stage settings added after that commit are off by default and are
+rebuilt by the next `make signoff-1.0`. The locked bench's
 marker run fails at 10.0 ns for a cause of the bench's own, which stands in
 `signoff/pending` (below).
 
@@ -258,9 +261,10 @@ Closed:
 - The grade's frame: design file (`grade100/design.json`), flow settings
   (`flow/config_100.mk`, `flow/stages_100.mk`), `make g100-TARGET` at seven
   threads, `make signoff-1.0`, `signoff-1.1`, `signoff-2.0`, and the CI steps.
-  Each shared stage script keeps release 1.x's behaviour by default: the
-  stitched placement and the clock tree of release 1.0 rebuilt from them are
-  byte-equal to rebuild-3's (run g4-rebuild, in progress).
+  Each shared stage script keeps release 1.x's behaviour by default:
+  release 1.0 and ECO 1 rebuilt from placement on commit `1dcb98a` give
+  final netlists and databases byte-equal to rebuild-3's and GDS equal in
+  content (run g4-rebuild-1, `runs/g4-rebuild-1.rst`).
 - Placement and clock tree at 10.0 ns (runs g100-place-1 and g100-cts-1 to
   g100-cts-4): register to register +0.926 ns at placement and +0.730 ns
   after the tree, so no RTL change; SRAM reads +0.30 to +0.57 ns after the

@@ -415,7 +415,8 @@ taken into the plan.
      - open: at placement the reads read -0.146 ns and the LLR pins -0.370
        ns with register to register at +0.926 ns (g100-place-1); after the
        tree the reads have +0.30 ns or more and register to register +0.730
-       ns (g100-cts-4), so no pipeline change was made; sign-off not yet run
+       ns (g100-cts-4), and +0.548 ns on the extracted layout (g100-eco-1),
+       so no pipeline change was made; sign-off not yet run
    * - G3
      - ECO 1 added 27 cells, not 22: besides the muxes, 3 buffers for a
        ninth load and 2 diodes on the marker nets, which ran 1.8 mm from
@@ -466,5 +467,9 @@ taken into the plan.
      - The grade's clock tree record: read slack per macro at the slow
        corner.
      - open: per macro +0.298 to +0.568 ns on the slot buffer at the tree
-       with a 0.6 ns lead (g100-cts-4), and -0.077 ns at global route, so
-       the lead is now 1.0 ns; sign-off not yet run
+       with a 0.6 ns lead (g100-cts-4) and -0.077 ns at global route; with a
+       1.0 ns lead +0.450 to +0.806 ns on the extracted layout, but the
+       read registers then arrive 1.72 ns after the earliest registers,
+       against the 0.6 ns skew limit (g100-eco-1); the macros' own clocks
+       arrive 0.3 ns later on the extraction than the tree stage estimated;
+       sign-off not yet run

@@ -71,9 +71,16 @@ What this run does not cover
 ----------------------------
 
 Later commits changed the clock tree stage (the ``llr_clk`` tap beside the
-pad and on the leaf, pad drivers, the SRAM lead and the LLR port balance)
-and the spare step (groups within reach); each is off by default. The
-stamps of release 1.0 hash those scripts, so the next ``make signoff-1.0``
-and ``make signoff-1.1`` rebuild from the scan stage and will show again
-whether the databases stay equal; that is part of the release of the
-grade. The sign-off of releases 1.0 and 1.1 was not run again here.
+pad and on the leaf, pad drivers, the SRAM lead, the LLR port balance, and
+one balancing procedure for the skew and port steps), the spare step
+(groups within reach) and the closing round (clock buffers left without a
+load); each change is off by default or, for the closing round, acts only
+where a buffer is left without a load, which release 1.0's layout never
+does. Run by hand with the scripts of the commit that follows this record,
+release 1.0's scan stage on this run's ``3_place.odb`` and its clock tree
+stage on this run's ``3_5_scan.odb`` gave byte-equal ``3_5_scan.odb`` and
+``4_cts.odb`` again. The closing rounds were not run again. The stamps of
+release 1.0 hash those scripts, so the next ``make signoff-1.0`` and
+``make signoff-1.1`` rebuild from the scan stage and show again whether the
+databases stay equal; that is part of the release of the grade. The
+sign-off of releases 1.0 and 1.1 was not run again here.

@@ -39,3 +39,4 @@ g100-cts-5,clock tree (grade; SRAM lead 1.0 ns; spares within reach),0.677,0.000
 g100-grt-2,global route (grade; on g100-cts-5),0.121,0.000,-0.226,0,,5049029,,g100-grt-1.rst
 g4-rebuild-1,release 1.0 and ECO 1 rebuilt on the period variable and the stage settings (final netlists and databases equal to rebuild-3's),1.460,0.000,0.026,0,,,,g4-rebuild-1.rst
 g100-route-1,detailed route (grade; on g100-grt-2),,,,0,0,,,g100-route-1.rst
+g100-eco-1,ECO rounds (grade; on g100-route-1; clk insertion 3.889 and skew 1.72 ns on the extraction; first closing round stopped by DRT-0222),0.450,,-0.008,0,,,,g100-eco-1.rst

@@ -18,7 +18,13 @@ if {$clocked} {
   read_constraints constraints/flow_clocked.sdc
 }
 set spef [file join $::env(FLOW_DIR) [file rootname $database].spef]
-if {[file exists $spef]} {
+set slow_spef [file join $::env(FLOW_DIR) [file rootname $database]_slow.spef]
+set fast_spef [file join $::env(FLOW_DIR) [file rootname $database]_fast.spef]
+if {[file exists $slow_spef] && [file exists $fast_spef]} {
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef
+  set parasitics "extracted at sign-off's slow and fast factors ([file tail $slow_spef], [file tail $fast_spef])"
+} elseif {[file exists $spef]} {
   read_spef $spef
   set parasitics "extracted ([file tail $spef])"
 } else {

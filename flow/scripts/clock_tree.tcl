@@ -297,32 +297,40 @@ proc register_arrivals {clock} {
   return [lsort -real -index 0 $arrivals]
 }
 
+# One round of balancing: of the pins in arrivals (sorted by arrival), those more than window ahead of the latest get
+# a delay cell in front of them, one for each clock net, sized by how far the earliest of the net is ahead. Returns
+# the number of nets so delayed.
+proc delay_early_pins {arrivals window name} {
+  set latest [lindex $arrivals end 0]
+  set groups [dict create]
+  foreach entry $arrivals {
+    lassign $entry arrival pin
+    if {$latest - $arrival <= $window} {
+      break
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $entry
+  }
+  dict for {net entries} $groups {
+    set excess [expr {$latest - [lindex $entries 0 0] - $window}]
+    set cell [expr {$excess > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [lmap entry $entries {lindex $entry 1}] -buffer_name $name
+  }
+  return [dict size $groups]
+}
+
 set skew_window 0.4
 set skew_cells 0
 foreach clock {clk smp_clk} {
   for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set arrivals [register_arrivals $clock]
-    set latest [lindex $arrivals end 0]
-    set groups [dict create]
-    foreach entry $arrivals {
-      lassign $entry arrival pin
-      if {$latest - $arrival <= $skew_window} {
-        break
-      }
-      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $entry
-    }
+    set nets [delay_early_pins $arrivals $skew_window clock_skew]
     puts [format "cts: %s round %d, latest register at %.3f ns, %d nets with registers more than %.2f ns ahead" \
-      $clock $round $latest [dict size $groups] $skew_window]
-    if {[dict size $groups] == 0} {
+      $clock $round [lindex $arrivals end 0] $nets $skew_window]
+    if {$nets == 0} {
       break
     }
-    dict for {net entries} $groups {
-      set excess [expr {$latest - [lindex $entries 0 0] - $skew_window}]
-      set cell [expr {$excess > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-      insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [lmap entry $entries {lindex $entry 1}] -buffer_name clock_skew
-      incr skew_cells
-    }
+    incr skew_cells $nets
   }
 }
 puts "cts: $skew_cells delay cells on early clock leaves"
@@ -382,26 +390,13 @@ if {[info exists ::env(LLR_PORT_BALANCE)]} {
       lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
     }
     set arrivals [lsort -real -index 0 $arrivals]
-    set latest [lindex $arrivals end 0]
-    set groups [dict create]
-    foreach entry $arrivals {
-      lassign $entry arrival pin
-      if {$latest - $arrival <= $port_window} {
-        break
-      }
-      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $entry
-    }
+    set nets [delay_early_pins $arrivals $port_window llr_port_skew]
     puts [format "cts: LLR port round %d, %d registers from %.3f to %.3f ns, %d nets more than %.2f ns ahead" \
-      $round [llength $arrivals] [lindex $arrivals 0 0] $latest [dict size $groups] $port_window]
-    if {[dict size $groups] == 0} {
+      $round [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] $nets $port_window]
+    if {$nets == 0} {
       break
     }
-    dict for {net entries} $groups {
-      set excess [expr {$latest - [lindex $entries 0 0] - $port_window}]
-      set cell [expr {$excess > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-      insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [lmap entry $entries {lindex $entry 1}] -buffer_name llr_port_skew
-      incr port_cells
-    }
+    incr port_cells $nets
   }
   puts "cts: $port_cells delay cells in front of LLR port registers"
 }

@@ -173,7 +173,8 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![string match clock_edge* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} {
+    # the tree's buffers and the clock stage's and ECO rounds' own (edge repeaters, skew, SRAM lead and port cells, local buffers and delays)
+    if {![regexp {^(clock_edge|clkbuf_|clock_skew|clock_local|clock_delay|sram_lead|llr_port_skew)} [$inst getName]]} {
       continue
     }
     set out_net [[$inst getFirstOutput] getNet]

@@ -38,9 +38,12 @@ its record (commit `e21f9dd`, `runs/release-1.1.rst`).
 **Release 2.0, the 100 MHz grade: in progress, not signed off.** Release
 1.1's function is being laid out again with `clk` and `llr_clk` at 10.0 ns
 (`grade100/README.rst`, *Specification*, section The 100 MHz grade). The
-grade's flow has run through detailed routing (runs g100-place-1,
-g100-cts-1 to g100-cts-5, g100-grt-1 and -2, g100-route-1; `runs/`); its
-ECO and closing rounds and its sign-off are open. Releases 1.0 and 1.1,
+grade's flow has run through detailed routing and its ECO rounds (runs
+g100-place-1, g100-cts-1 to g100-cts-5, g100-grt-1 and -2, g100-route-1,
+g100-eco-1; `runs/`). On the extracted layout the SRAM reads close, but the
+1.0 ns read-register lead that closes them puts `clk`'s insertion at 3.889 ns
+and its skew at 1.72 ns against 3.5 and 0.6 (run g100-eco-1), so the clock
+tree is being reworked and the grade's sign-off is open. Releases 1.0 and 1.1,
 rebuilt on the changed constraint and stage files of commit `1dcb98a`, give
 final netlists and databases byte-equal to rebuild-3's (run g4-rebuild-1);
 the stage settings added after that commit are off by default and are
@@ -265,18 +268,25 @@ Closed:
   release 1.0 and ECO 1 rebuilt from placement on commit `1dcb98a` give
   final netlists and databases byte-equal to rebuild-3's and GDS equal in
   content (run g4-rebuild-1, `runs/g4-rebuild-1.rst`).
-- Placement and clock tree at 10.0 ns (runs g100-place-1 and g100-cts-1 to
-  g100-cts-4): register to register +0.926 ns at placement and +0.730 ns
-  after the tree, so no RTL change; SRAM reads +0.30 to +0.57 ns after the
-  tree with a per-macro lead step; the LLR port with its tap on the leaf
-  next to its pad, a `sg13g2_buf_16` in front of every pad and three delay
-  cells a data pad, at +0.126 ns hold (fast) and +0.971 ns setup (slow) in
-  the tree stage's estimate; spare groups with six muxes, a diode and a scan
-  flop on the chains.
+- Placement, clock tree, global and detailed routing and ECO rounds at
+  10.0 ns (runs g100-place-1 to g100-eco-1): register to register +0.926 ns
+  at placement, +0.724 ns after the tree and +0.548 ns on the extracted
+  layout, so no RTL change; the LLR port with its tap on the leaf next to
+  its pad, a `sg13g2_buf_16` in front of every pad and three delay cells a
+  data pad (+0.297 ns hold at the fast corner and +0.725 ns setup at the
+  slow corner in the tree stage's estimate); spare groups with six muxes, a
+  diode and a scan flop on the chains, every control unit within 245 um of
+  a spare mux. The detailed route ends with no router violation.
 
 Open:
-- The grade's routing, ECO and closing rounds, its project checks and its
-  sign-off; the release run.
+- The SRAM reads against `clk`'s insertion and skew (run g100-eco-1): a
+  lead built from delay cells in front of the read registers closes the
+  reads (+0.450 ns at worst on the extraction) but makes those registers
+  the latest of the die, 1.72 ns after the earliest. The next attempt brings
+  the late macros' clocks earlier from the tree near them and keeps the read
+  registers among the others.
+- The closing rounds, the grade's project checks and its sign-off; the
+  release run.
 - `camborne_demod_100:bench:run/test=marker`: the locked bench plans MBIST
   to act 9.5 `clk` cycles after Update-IR, a figure measured at 11.428 ns;
   at 10.0 ns the TAP's request, set half a `tck` period after Update-IR,

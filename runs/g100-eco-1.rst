@@ -77,3 +77,20 @@ away behind the edge repeaters, which the move takes out. The next attempt
 taps the late macros' clocks from the tree near the macros and keeps the
 read registers' delay to buffers of sharp edges, judged on extraction
 against both the read paths and the clock's insertion and skew.
+
+The tree that g100-cts-5 built for bank 0 macro 2 (cell origin at 552,
+2007 um) shows why it is late (buffer, place in um, loads)::
+
+  clkbuf_0_core_clk            1974 1977  2
+  clkbuf_1_0_0_core_clk        1785 1977  2
+  clkbuf_2_0_0_core_clk        1663 2170  1
+  clkbuf_2_0_1_core_clk        1781 1935  5
+  clkbuf_leaf_0_core_clk        944 1947  5
+  clock_edge21245               944 1992  1
+  clock_edge21244               939 2646  1   -> A_CLK and A_BIST_CLK
+
+Bank 1 macro 1, one of the early ones, hangs on ``clkbuf_leaf_17`` at
+3003, 1270 um, three buffers below the same root with no repeater. A
+repeater chain from the level-1 net straight to a late macro's pins, in
+place of the two level-2 buffers, the leaf and its edge repeaters, would
+take about three stages and 0.8 mm of detour off its clock.

@@ -94,3 +94,26 @@ Bank 1 macro 1, one of the early ones, hangs on ``clkbuf_leaf_17`` at
 repeater chain from the level-1 net straight to a late macro's pins, in
 place of the two level-2 buffers, the leaf and its edge repeaters, would
 take about three stages and 0.8 mm of detour off its clock.
+
+The rest of the run
+-------------------
+
+With the closing round's fix the two closing rounds, the final stage and
+the GDS ran through (``make g100-gds`` again, from the closing rounds)::
+
+  eco_close: 5_6_close.odb, slow corner WNS 0.451 ns, fast corner hold -0.070 ns, on its own extraction
+  final: slow corner WNS 0.488 ns, TNS 0.000 ns, fast corner hold -0.014 ns, TNS -0.018 ns
+
+On this final database, run by hand with the flow's scripts
+(``flow/scripts/llr_port.tcl`` one corner a session on the nominal
+extraction, and ``tools/clock_insertion.tcl`` on the slow-factor
+extraction)::
+
+  llr port, fast corner: hold 0.350 ns, setup 2.964 ns
+  llr port, slow corner: hold 1.388 ns, setup 0.586 ns
+  FAIL clk     registers  5004  insertion 3.892 ns (limit 3.5)  skew 1.724 ns (limit 0.6)  earliest 1.962 ns
+  ok   smp_clk registers   384  insertion 1.965 ns (limit 3.5)  skew 0.545 ns (limit 0.6)  earliest 1.285 ns
+
+The forwarded clock's structure holds on the routed layout with margin at
+both corners. The clock check fails as the extraction of ``5_5_opens``
+showed, so this database was not given to sign-off.

@@ -40,3 +40,4 @@ g100-grt-2,global route (grade; on g100-cts-5),0.121,0.000,-0.226,0,,5049029,,g1
 g4-rebuild-1,release 1.0 and ECO 1 rebuilt on the period variable and the stage settings (final netlists and databases equal to rebuild-3's),1.460,0.000,0.026,0,,,,g4-rebuild-1.rst
 g100-route-1,detailed route (grade; on g100-grt-2),,,,0,0,,,g100-route-1.rst
 g100-eco-1,ECO rounds (grade; on g100-route-1; clk insertion 3.889 and skew 1.72 ns on the extraction; first closing round stopped by DRT-0222),0.450,,-0.008,0,,,,g100-eco-1.rst
+g100-final-1,final (grade; clk insertion 3.892 and skew 1.724 ns: not a sign-off candidate; LLR port hold +0.350 fast and setup +0.586 slow),0.488,0.000,-0.014,0,,,,g100-eco-1.rst

@@ -13,11 +13,19 @@ export LLR_PAD_DRIVER = sg13g2_buf_16
 # holds for every pin and the port's registers stay within sign-off's 300 ps of their mean
 export LLR_PORT_BALANCE = 0.1
 
-# SRAM read (clock tree stage): each macro's read registers are clocked at least this much after its A_CLK at the slow
-# corner, since A_DOUT comes 9.05 ns after A_CLK there and the read path has no logic to pipeline; at 0.6 ns the read
-# paths read -0.077 ns at global route (run g100-grt-1), while the paths from the read registers have 3.2 ns and their
-# hold 1.4 ns to spare
-export SRAM_LEAD_MIN = 1.0
+# SRAM read (clock tree stage): A_DOUT comes 9.05 ns after A_CLK at the slow corner and the read path has no logic to
+# pipeline. A macro that the tree clocks later than SRAM_CLOCK_TAP (slow corner, ns) is clocked from a tree buffer
+# nearer the pad through its own buf_16 repeaters (run g100-eco-1: the tree clocked two bank 0 macros at 2.26 ns
+# through a leaf 1 mm away, while the registers' mass arrives at about 2.2 to 2.5 ns). The read registers are then
+# clocked at least SRAM_LEAD_MIN after A_CLK, never past the latest other register (g100-eco-1's 1.0 ns lead of
+# stacked delay cells closed the reads but put clk skew at 1.72 ns).
+export SRAM_CLOCK_TAP = 1.5
+export SRAM_LEAD_MIN = 0.5
+
+# clock skew (clock tree stage): a delay cell for a whole leaf goes in front of the leaf's buf_16, not between it and
+# the registers (g100-eco-1: a buf_2 driving a leaf gave 0.41 ns edges, and the ECO's added buffer made those
+# registers the latest of the port)
+export CTS_DELAY_AT_DRIVER = 1
 
 # spare cells (scan stage): more muxes and one antenna diode a group, groups in the east strip beside the LLR output
 # registers too, and the spare flops as scan flops on the chains, clocked from the tree and with their reset held off

@@ -228,24 +228,30 @@ proc pin_location {pin} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-proc repeat_to_pin {pin spacing} {
+# buf_16 repeaters at most spacing apart on the wire from the pins' driver to the pins, the last one beside the pins,
+# which sit together (one cell's clock pins); returns the number of buffers
+proc repeat_to_pins {pins spacing name} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [pin_location $pin] x1 y1
-  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  lassign [pin_location [lindex $pins 0]] x1 y1
+  set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
   lassign [$driver getAvgXY] found x0 y0
   set x0 [expr {$x0 / double($dbu)}]
   set y0 [expr {$y0 / double($dbu)}]
   set repeaters [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)}]
-  set load $pin
+  set load $pins
   for {set index 0} {$index <= $repeaters} {incr index} {
     set fraction [expr {double($index) / ($repeaters + 1)}]
     set location [list [expr {$x1 + $fraction * ($x0 - $x1)}] [expr {$y1 + $fraction * ($y0 - $y1)}]]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $load] -load_pins $load \
-      -location $location -buffer_name clock_edge
-    set buffer [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [lindex $load 0]] -load_pins $load \
+      -location $location -buffer_name $name
+    set buffer [[[[sta::sta_to_db_pin [lindex $load 0]] getNet] getFirstOutput] getInst]
     set load [get_pins [$buffer getName]/A]
   }
   return [expr {$repeaters + 1}]
+}
+
+proc repeat_to_pin {pin spacing} {
+  return [repeat_to_pins [list $pin] $spacing clock_edge]
 }
 
 set slow_nets [dict create]
@@ -280,6 +286,145 @@ dict for {net pins} $slow_nets {
 }
 puts "cts: [dict size $slow_nets] clock leaves with slow edges, $edge_buffers buffers and repeaters"
 
+# SRAM clock taps
+# With SRAM_CLOCK_TAP (an arrival in ns at the slow corner), a macro whose clock the tree brings later than that is
+# taken off its leaf: its A_CLK and A_BIST_CLK hang on a buf_16 beside the pins, with buf_16 repeaters at most 300 um
+# apart back to a buffer of the clk tree above the clock gates whose net has room for one more load within the kit's
+# fanout limit. Of those, the tap is the one whose arrival plus the chain's stages (0.14 ns each) comes latest within
+# the target, or else earliest, so that the taps nearest the pad are left to the macros that need them; the latest
+# macros choose first. The read path from A_CLK to the read registers has no logic and binds at 10.0 ns, so an early
+# macro clock closes it without delaying the read registers beyond the other registers, which the clock
+# specification's skew would not allow; the macro's inputs have over 4 ns to spare. Tree buffers left without a load
+# are removed. This follows the slow-edge step, whose repeaters show how late a macro at the end of a long leaf
+# wire really is (g100-cts-6: bank 0 macro 2 went from 1.76 to 2.05 ns there).
+proc remove_loadless_clock_buffers {net} {
+  set removed 0
+  while {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match sg13g2_buf_* [[[sta::sta_to_db_inst $cell] getMaster] getName]]} {
+      break
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set input_net [get_nets -of_objects $input]
+    disconnect_pin $input_net $input
+    delete_instance $cell
+    delete_net $net
+    incr removed
+    set net $input_net
+  }
+  return $removed
+}
+
+if {[info exists ::env(SRAM_CLOCK_TAP)]} {
+  set tap_target $::env(SRAM_CLOCK_TAP)
+  set tap_spacing 300.0
+  set stage_delay 0.14
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  # the clk tree's buffers above the clock gates, from the pad
+  set taps [dict create]
+  set frontier [list [[[$block findInst u_pad_clk] findITerm p2c] getNet]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set out [$output getNet]
+        lappend next $out
+        # the forwarded clock's leaf is left as it is
+        set loads 0
+        foreach load [$out getITerms] {
+          incr loads [$load isInputSignal]
+          if {[$load getInst] eq $llr_clk_buffer} {
+            set loads 99
+          }
+        }
+        if {[string match u_* [$inst getName]]} {
+          continue
+        }
+        lassign [[$inst getFirstOutput] getAvgXY] found x y
+        dict set taps [$inst getName] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $loads]
+      }
+    }
+    set frontier $next
+  }
+  set moved 0
+  set macros {}
+  foreach macro [get_cells -hierarchical *u_macro] {
+    lappend macros [list [get_property [get_pins [get_full_name $macro]/A_CLK] arrival_max_rise] $macro]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $macros] {
+    lassign $entry arrival macro
+    set name [get_full_name $macro]
+    set clock_pin [get_pins $name/A_CLK]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival <= $tap_target} {
+      puts [format "cts: %s A_CLK at %.3f ns, left on its leaf" $name $arrival]
+      continue
+    }
+    lassign [pin_location $clock_pin] px py
+    set earliest {}
+    set within {}
+    dict for {tap figures} $taps {
+      lassign $figures x y loads
+      set inst [$block findInst $tap]
+      if {$loads >= 7 || $inst eq "NULL"} {
+        continue
+      }
+      set tap_arrival [get_property [get_pins $tap/X] arrival_max_rise]
+      set stages [expr {int((abs($px - $x) + abs($py - $y)) / $tap_spacing) + 1}]
+      set estimate [expr {$tap_arrival + $stages * $stage_delay}]
+      if {$earliest eq "" || $estimate < [lindex $earliest 0]} {
+        set earliest [list $estimate $inst]
+      }
+      if {$estimate <= $tap_target && ($within eq "" || $estimate > [lindex $within 0])} {
+        set within [list $estimate $inst]
+      }
+    }
+    set best [expr {$within ne "" ? $within : $earliest}]
+    lassign $best estimate inst
+    if {$best eq "" || $estimate > $arrival - 0.1} {
+      puts [format "cts: %s A_CLK at %.3f ns, left on its leaf" $name $arrival]
+      continue
+    }
+    set old_net [get_nets -of_objects $clock_pin]
+    set tap_net [get_nets -of_objects [get_pins [$inst getName]/X]]
+    set pins {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [get_full_name $net] eq [get_full_name $old_net]} {
+        disconnect_pin $old_net $pin
+        connect_pin $tap_net $pin
+        lappend pins $pin
+      }
+    }
+    set removed [remove_loadless_clock_buffers $old_net]
+    # the edits above leave the estimate stale, which the buffer insertion below refuses (EST-0104)
+    estimate_parasitics -placement
+    dict set taps [$inst getName] [lreplace [dict get $taps [$inst getName]] 2 2 [expr {[lindex [dict get $taps [$inst getName]] 2] + 1}]]
+    set buffers [repeat_to_pins $pins $tap_spacing sram_clock]
+    estimate_parasitics -placement
+    puts [format "cts: %s A_CLK at %.3f ns, now from %s with %d buffers at %.3f ns (estimated %.3f ns), %d tree buffers removed" \
+      $name $arrival [$inst getName] $buffers [get_property $clock_pin arrival_max_rise] $estimate $removed]
+    incr moved
+  }
+  puts "cts: $moved SRAM clocks tapped nearer the root"
+}
+
 # skew
 # The builder's far branches carry more repeaters than its near ones, so registers near the root arrive up to a nanosecond before the rest. The registers of a net that arrive more than 0.4 ns before the latest register get a delay cell in front of them, round by round until none is left. The window is under the 0.5 ns aimed at, because the extracted tree of an earlier layout spread 1.13 times wider than this stage's estimate on Metal4 and Metal5. SRAM clock pins are tapped early on purpose and clock gates belong to the tree, so neither counts.
 proc register_arrivals {clock} {
@@ -313,9 +458,34 @@ proc delay_early_pins {arrivals window name} {
   dict for {net entries} $groups {
     set excess [expr {$latest - [lindex $entries 0 0] - $window}]
     set cell [expr {$excess > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-    insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [lmap entry $entries {lindex $entry 1}] -buffer_name $name
+    insert_delay [lmap entry $entries {lindex $entry 1}] $cell $name
   }
   return [dict size $groups]
+}
+
+# One delay cell in front of the clock pins, which share a net. With CTS_DELAY_AT_DRIVER, where those pins are every
+# load of a net that a buffer drives, the cell goes in front of that buffer instead, so that the registers keep the
+# sharp edge of the tree's buf_16 and the delay cell drives one input over a short wire (a buf_2 in front of a whole
+# leaf gave 0.41 ns edges on the extracted layout, which the ECO rounds then had to buffer again).
+proc insert_delay {pins cell name} {
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  if {[info exists ::env(CTS_DELAY_AT_DRIVER)] && $::env(CTS_DELAY_AT_DRIVER)} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    set driver [$net getFirstOutput]
+    if {$loads == [llength $pins] && $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+      lassign [$buffer getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set input [get_pins [$buffer getName]/A]
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins $input -buffer_name $name \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      return
+    }
+  }
+  insert_buffer -buffer_cell $cell -net [get_nets [get_full_name [get_nets -of_objects [lindex $pins 0]]]] -load_pins $pins -buffer_name $name
 }
 
 set skew_window 0.4
@@ -337,12 +507,22 @@ puts "cts: $skew_cells delay cells on early clock leaves"
 
 # SRAM lead
 # With SRAM_LEAD_MIN, each macro's read registers (its wrapper's dout registers) are clocked at least that much after
-# the macro's A_CLK at the slow corner: where a macro's tree reaches it late, a delay cell goes in front of its read
-# registers on each of their leaf nets, round by round. The macro's own clock is left alone, so the lead that its
-# input hold takes stays.
+# the macro's A_CLK at the slow corner: where a macro's clock reaches it late, a delay cell goes in front of its read
+# registers' leaf, round by round. The macro's own clock is left alone, so the lead that its input hold takes stays. No
+# read register is delayed past the latest of the other registers, so that the lead never widens the clock's skew;
+# a macro whose lead that ceiling stops is reported.
 if {[info exists ::env(SRAM_LEAD_MIN)]} {
   set lead_min $::env(SRAM_LEAD_MIN)
   set lead_cells 0
+  estimate_parasitics -placement
+  set ceiling 0.0
+  foreach entry [register_arrivals clk] {
+    lassign $entry arrival pin
+    if {![string match *.dout* [get_full_name $pin]]} {
+      set ceiling [expr {max($ceiling, $arrival)}]
+    }
+  }
+  puts [format "cts: SRAM read registers are delayed to at most %.3f ns, the latest other register" $ceiling]
   foreach macro [get_cells -hierarchical *u_macro] {
     set name [get_full_name $macro]
     set wrapper [string range $name 0 end-[string length .u_macro]]
@@ -354,19 +534,30 @@ if {[info exists ::env(SRAM_LEAD_MIN)]} {
       foreach pin [get_pins -quiet $wrapper.dout*/CLK] {
         set arrival [get_property $pin arrival_max_rise]
         set lead [expr {min($lead, $arrival - $clock_arrival)}]
-        if {$arrival - $clock_arrival < $lead_min} {
-          dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] [list $arrival $pin]
+      }
+      set delayed 0
+      set capped 0
+      dict for {net entries} $nets {
+        set arrivals [lmap entry $entries {lindex $entry 0}]
+        set need [expr {$lead_min - ([tcl::mathfunc::min {*}$arrivals] - $clock_arrival)}]
+        set room [expr {$ceiling - [tcl::mathfunc::max {*}$arrivals]}]
+        if {$need <= 0} {
+          continue
         }
-      }
-      puts [format "cts: %s round %d, A_CLK at %.3f ns, read registers at least %.3f ns later, %d nets below %.2f ns" \
-        $name $round $clock_arrival $lead [dict size $nets] $lead_min]
-      if {[dict size $nets] == 0} {
-        break
-      }
-      set cell [expr {$lead_min - $lead > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-      dict for {net pins} $nets {
-        insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $pins -buffer_name sram_lead
+        if {$room < 0.15} {
+          incr capped
+          continue
+        }
+        set cell [expr {$need > 0.25 && $room > 0.4 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+        insert_delay [lmap entry $entries {lindex $entry 1}] $cell sram_lead
+        incr delayed
         incr lead_cells
+      }
+      puts [format "cts: %s round %d, A_CLK at %.3f ns, read registers at least %.3f ns later, %d nets delayed, %d held at the ceiling" \
+        $name $round $clock_arrival $lead $delayed $capped]
+      if {$delayed == 0} {
+        break
       }
     }
   }

@@ -13,6 +13,12 @@ PYTHON_EXE ?= python3
 # stage scripts in a file of their own (STAGE_SETTINGS), which every stage stamp but synthesis hashes
 FLOW_CONFIG ?= flow/config.mk
 STAGE_SETTINGS ?=
+# and the settings of the rounds on the routed database in a file that only their stamps hash (ECO_SETTINGS), read
+# here so that every stage's environment has them
+ECO_SETTINGS ?=
+ifneq ($(ECO_SETTINGS),)
+include $(ECO_SETTINGS)
+endif
 
 FLOW_PATH := $(abspath $(FLOW_DIR))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -75,16 +81,16 @@ $(FLOW_DIR)/stamps/scan_stitch.sha: flow/scripts/scan_stitch.tcl flow/scripts/sp
 $(FLOW_DIR)/stamps/detail_route.sha: flow/scripts/detail_route.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(STAGE_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/eco.sha: flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) FORCE
+$(FLOW_DIR)/stamps/eco.sha: flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) $(ECO_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/reroute_opens.sha: flow/scripts/reroute_opens.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) FORCE
+$(FLOW_DIR)/stamps/reroute_opens.sha: flow/scripts/reroute_opens.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) $(ECO_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/eco_close.sha: flow/scripts/eco_close.tcl flow/scripts/extract_corners.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) FORCE
+$(FLOW_DIR)/stamps/eco_close.sha: flow/scripts/eco_close.tcl flow/scripts/extract_corners.tcl flow/scripts/antenna_rounds.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) $(ECO_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/stamps/final.sha: flow/scripts/final.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) FORCE
+$(FLOW_DIR)/stamps/final.sha: flow/scripts/final.tcl $(VIEW_SCRIPT) $(SDC_FILES) $(STAGE_SETTINGS) $(ECO_SETTINGS) FORCE
 	$(stamp)
 
 # sram views
@@ -435,7 +441,7 @@ G100_CORES = 7
 G100_PATCHES = $(sort $(wildcard grade100/*.patch))
 G100_HANDOFF_RUN ?= g100
 G100_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(G100_DIR) DESIGN_JSON=grade100/design.json \
-	FLOW_CONFIG=flow/config_100.mk STAGE_SETTINGS=flow/stages_100.mk CORE_PERIOD_NS=$(G100_PERIOD_NS) \
+	FLOW_CONFIG=flow/config_100.mk STAGE_SETTINGS=flow/stages_100.mk ECO_SETTINGS=flow/eco_100.mk CORE_PERIOD_NS=$(G100_PERIOD_NS) \
 	CHECK_WORK=$(G100_DIR)/checks CHECK_DESIGN=grade100/design.json VIEWS_ECO1= VIEWS_G100= HANDOFF_RUN=$(G100_HANDOFF_RUN) \
 	NUM_CORES=$(G100_CORES)
 

@@ -75,6 +75,36 @@ proc early_clk_pins {} {
 }
 
 
+# late clk registers (ECO_LATE_WINDOW, last round): the clock nets of registers later than the earliest register by
+# more than the window, with the earliest arrival and the limit; empty without the setting or outside the last round
+proc late_clk_groups {} {
+  if {!$::balance_skew || ![info exists ::env(ECO_LATE_WINDOW)]} {
+    return {}
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    if {[string match *slgcp* $cell] || [string match *RM_IHPSG13* $cell]} {
+      continue
+    }
+    lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set limit [expr {[lindex $arrivals 0 0] + $::env(ECO_LATE_WINDOW)}]
+  set groups [dict create]
+  foreach entry $arrivals {
+    lassign $entry arrival pin
+    if {$arrival > $limit} {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $entry
+    }
+  }
+  if {[dict size $groups] == 0} {
+    return {}
+  }
+  return [list $groups [lindex $arrivals 0 0] $limit]
+}
+set late_groups [late_clk_groups]
+
 # slow clock edges
 # A leaf that reaches its registers over a long wire, as at the LLR output registers in the east strip, gives them edges over the 150 ps that sign-off allows at the typical corner. Those registers get a buf_16 at their centre once their slow-corner edge passes 0.22 ns.
 set slow_sinks [dict create]
@@ -85,7 +115,8 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 if {$setup_before >= 0.0 && $hold_before >= 0.0 && $slew_before == 0 && $load_before == 0 \
-    && [dict size $opens] == 0 && [dict size $slow_sinks] == 0 && !($balance_skew && [llength [early_clk_pins]] > 0)} {
+    && [dict size $opens] == 0 && [dict size $slow_sinks] == 0 && !($balance_skew && [llength [early_clk_pins]] > 0) \
+    && [llength $late_groups] == 0} {
   puts "eco: no violations, database unchanged"
   write_stage $output
   return
@@ -163,6 +194,80 @@ foreach pin $early_pins {
 }
 puts "eco: [llength $early_pins] early clk registers get a delay cell"
 
+# late clk registers
+# With ECO_LATE_WINDOW (ns), in the last round, registers that the extraction clocks later than the earliest register
+# by more than that are moved up the chain of delay cells that the clock tree stage put in front of them (skew, lead
+# and LLR port cells), by as many cells as bring them within the window and no closer than 0.05 ns to the earliest
+# register, so that no balancing cell makes a register the latest of the clock. A shared cell keeps its other loads;
+# a cell left without a load is removed.
+set late_nets {}
+if {[llength $late_groups] > 0} {
+  lassign $late_groups groups earliest limit
+  set moved 0
+  set removed 0
+  dict for {net entries} $groups {
+    set pins [lmap entry $entries {lindex $entry 1}]
+    set group_arrivals [lmap entry $entries {lindex $entry 0}]
+    set excess [expr {[tcl::mathfunc::max {*}$group_arrivals] - $limit}]
+    # room: how far the group can move without a register coming within 0.05 ns of the earliest
+    set room [expr {[tcl::mathfunc::min {*}$group_arrivals] - $earliest - 0.05}]
+    # walk up the chain of balancing cells while they are needed and the next one leaves the group within its room
+    set target ""
+    set saved 0.0
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+    while {$saved < $excess && [llength $driver] == 1} {
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^(clock_skew|sram_lead|llr_port_skew|clock_delay)} [get_full_name $cell]]} {
+        break
+      }
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set step [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
+      if {$saved + $step > $room} {
+        break
+      }
+      set saved [expr {$saved + $step}]
+      set target [get_nets -of_objects $input]
+      set driver [get_pins -of_objects $target -filter "direction == output"]
+    }
+    if {$target eq ""} {
+      puts [format "eco: %d late registers on %s (%.3f ns over the window) have no balancing cell to leave" [llength $pins] $net $excess]
+      continue
+    }
+    set old [get_nets -of_objects [lindex $pins 0]]
+    lappend late_nets [get_full_name $old] [get_full_name $target]
+    foreach pin $pins {
+      disconnect_pin $old $pin
+      connect_pin $target $pin
+    }
+    # the cells now without a load, from the registers' old net up
+    set net_left $old
+    while {[llength [get_pins -quiet -of_objects $net_left -filter "direction == input"]] == 0} {
+      set driver [get_pins -quiet -of_objects $net_left -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set up [get_nets -of_objects $input]
+      disconnect_pin $up $input
+      delete_instance $cell
+      delete_net $net_left
+      incr removed
+      set net_left $up
+    }
+    incr moved [llength $pins]
+    puts [format "eco: %d late registers (%.3f ns over the window) moved up %.3f ns of balancing cells to %s" \
+      [llength $pins] $excess $saved [get_full_name $target]]
+  }
+  puts [format "eco: earliest clk register at %.3f ns, %d registers later than %.3f ns moved up their balancing cells, %d cells removed" \
+    $earliest $moved $limit $removed]
+  # the edits above leave the estimate stale, which the repairs below refuse (EST-0104), so it is made again and the
+  # extraction read over it as at the start
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 # SRAM input edges
 # The SRAMs' input slew limit is 0.595 ns at the slow corner and 0.476 ns at the typical one, which the flow does not load, so a pin that only meets the slow limit can miss the typical one. A buf_4 beside each SRAM input whose slow-corner edge passes 0.45 ns drives it over a short wire.
 set sram_pins 0
@@ -208,6 +313,14 @@ foreach inst [$block getInsts] {
 }
 dict for {name net} $opens {
   dict set touched $name $net
+}
+# the late registers' old and new clock nets, where they remain
+foreach name $late_nets {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    set net [sta::sta_to_db_net $net]
+    dict set touched [$net getName] $net
+  }
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -41,3 +41,6 @@ g4-rebuild-1,release 1.0 and ECO 1 rebuilt on the period variable and the stage 
 g100-route-1,detailed route (grade; on g100-grt-2),,,,0,0,,,g100-route-1.rst
 g100-eco-1,ECO rounds (grade; on g100-route-1; clk insertion 3.889 and skew 1.72 ns on the extraction; first closing round stopped by DRT-0222),0.450,,-0.008,0,,,,g100-eco-1.rst
 g100-final-1,final (grade; clk insertion 3.892 and skew 1.724 ns: not a sign-off candidate; LLR port hold +0.350 fast and setup +0.586 slow),0.488,0.000,-0.014,0,,,,g100-eco-1.rst
+g100-cts-6,clock tree (grade; SRAM clocks tapped nearer the pad; delay cells in front of leaf buffers; no read lead cells),0.340,0.000,0.050,,,5036678,,g100-cts-6.rst
+g100-grt-3,global route (grade; on g100-cts-6),0.141,0.000,0.046,0,,5041788,,g100-route-2.rst
+g100-route-2,detailed route (grade; on g100-grt-3; clk insertion 3.082 and skew 0.763 ns on the nominal extraction),,,,0,0,,,g100-route-2.rst

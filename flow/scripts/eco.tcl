@@ -198,8 +198,9 @@ puts "eco: [llength $early_pins] early clk registers get a delay cell"
 # With ECO_LATE_WINDOW (ns), in the last round, registers that the extraction clocks later than the earliest register
 # by more than that are moved up the chain of delay cells that the clock tree stage put in front of them (skew, lead
 # and LLR port cells), by as many cells as bring them within the window and no closer than 0.05 ns to the earliest
-# register, so that no balancing cell makes a register the latest of the clock. A shared cell keeps its other loads;
-# a cell left without a load is removed.
+# register, so that no balancing cell makes a register the latest of the clock. A local buffer that the first round
+# put in front of a register for its edge stays, and moves with it. A shared cell keeps its other loads; a cell left
+# without a load is removed.
 set late_nets {}
 if {[llength $late_groups] > 0} {
   lassign $late_groups groups earliest limit
@@ -214,13 +215,20 @@ if {[llength $late_groups] > 0} {
     # walk up the chain of balancing cells while they are needed and the next one leaves the group within its room
     set target ""
     set saved 0.0
+    set moving $pins
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
     while {$saved < $excess && [llength $driver] == 1} {
       set cell [get_cells -of_objects $driver]
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      # a local buffer that the first round gave a spread leaf for its edge stays, and its input moves instead
+      if {$target eq "" && [string match clock_local* [get_full_name $cell]]} {
+        set moving [list $input]
+        set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        continue
+      }
       if {![regexp {^(clock_skew|sram_lead|llr_port_skew|clock_delay)} [get_full_name $cell]]} {
         break
       }
-      set input [get_pins -of_objects $cell -filter "direction == input"]
       set step [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
       if {$saved + $step > $room} {
         break
@@ -233,9 +241,9 @@ if {[llength $late_groups] > 0} {
       puts [format "eco: %d late registers on %s (%.3f ns over the window) have no balancing cell to leave" [llength $pins] $net $excess]
       continue
     }
-    set old [get_nets -of_objects [lindex $pins 0]]
+    set old [get_nets -of_objects [lindex $moving 0]]
     lappend late_nets [get_full_name $old] [get_full_name $target]
-    foreach pin $pins {
+    foreach pin $moving {
       disconnect_pin $old $pin
       connect_pin $target $pin
     }

@@ -773,16 +773,28 @@ Synthesis and placement
   with macros at the stitched placement (release 1.x: 52.9%).
 
 Clock tree
-  The builder and its settings are release 1.x's. Three steps are added
-  after the skew step:
+  The builder and its settings are release 1.x's. The grade adds these
+  steps:
 
-  * SRAM lead. The read path has no logic: ``A_DOUT`` comes 9.05 ns after
-    ``A_CLK`` at the slow corner and is registered in the wrapper. Each
-    macro's read registers are clocked at least 1.0 ns after its ``A_CLK``
-    (a delay cell in front of them on each leaf net, round by round), so the
-    read path closes at 10.0 ns while the macro keeps the early clock that
-    its input hold takes. The paths from the read registers have over 3 ns
-    to spare, so the later clock costs nothing there.
+  * SRAM clocks. The read path has no logic: ``A_DOUT`` comes 9.05 ns
+    after ``A_CLK`` at the slow corner and is registered in the wrapper, so
+    at 10.0 ns the macro must be clocked ahead of its read registers. A
+    macro that the tree clocks later than 1.5 ns at the slow corner is taken
+    off its leaf and clocked from a tree buffer nearer the pad (the trunk,
+    or a buffer above the clock gates with room within the fanout limit of
+    eight), through its own ``sg13g2_buf_16`` repeaters at most 300 um
+    apart. This comes after the step that buffers slow clock edges, whose
+    repeaters show how late a macro at the end of a long leaf wire is.
+    The macro's inputs have over 4 ns to spare, so the earlier clock costs
+    nothing there, and their hold gains.
+  * SRAM lead. Each macro's read registers are clocked at least 0.5 ns
+    after its ``A_CLK`` in the stage's estimate, by delay cells in front of
+    their leaf, and never later than the latest other register, so that the
+    lead cannot widen the clock's skew. With the clocks above no macro
+    needed one (run g100-cts-6).
+  * Balancing cells in front of the leaf. Where the skew, lead or port step
+    delays every register of a leaf, its delay cell goes in front of the
+    leaf's ``sg13g2_buf_16``, so the registers keep a sharp edge.
   * LLR port balance. The 34 LLR output registers are clocked within 0.1 ns
     of the latest of them at the slow corner, so that one offset serves
     every pin and the port's registers stay within sign-off's 300 ps of
@@ -797,6 +809,12 @@ Clock tree
     front of each data pad's driver make the data change after ``llr_clk``
     at the pins. The window and its margins at both corners are derived in
     the integration notes (LLR port timing, release 2.0).
+
+  The balancing cells are sized on the stage's estimate, and the extraction
+  of the routed layout spreads the tree wider. The last ECO round therefore
+  takes any register that the extraction clocks more than 0.45 ns after the
+  earliest register up the chain of balancing cells in front of it, as far
+  as brings it within that window.
 
 Spare cells
   Each group holds six ``sg13g2_mux2_2`` (release 1.x: one), one

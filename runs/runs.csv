@@ -44,3 +44,4 @@ g100-final-1,final (grade; clk insertion 3.892 and skew 1.724 ns: not a sign-off
 g100-cts-6,clock tree (grade; SRAM clocks tapped nearer the pad; delay cells in front of leaf buffers; no read lead cells),0.340,0.000,0.050,,,5036678,,g100-cts-6.rst
 g100-grt-3,global route (grade; on g100-cts-6),0.141,0.000,0.046,0,,5041788,,g100-route-2.rst
 g100-route-2,detailed route (grade; on g100-grt-3; clk insertion 3.082 and skew 0.763 ns on the nominal extraction),,,,0,0,,,g100-route-2.rst
+g4-rebuild-2,release 1.0 rebuilt from scan stitching on the grade's clock tree and ECO settings (final netlist and database equal to rebuild-3's; ECO 1 not rerun: inputs equal),1.460,0.000,0.026,0,,,,g4-rebuild-2.rst

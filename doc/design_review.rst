@@ -396,10 +396,11 @@ taken into the plan.
      - Sign-off port budgets of ``camborne_demod_100`` at both corners in
        ``func``, ``mbist`` and ``capture``; the virus run's
        ``carrier_cycles``.
-     - open: at the clock tree stage (g100-cts-4, one corner a session)
-       hold +0.126 ns at the fast corner and setup +0.971 ns at the slow
-       corner; ``carrier_cycles`` 1,193 on the RTL at 10.0 ns; sign-off not
-       yet run
+     - open: on the grade's final database, sign-off's port budgets give
+       +0.732 ns setup at the slow corner and +0.278 ns hold at the fast
+       corner in ``func``, ``mbist`` and ``capture``, and ``carrier_cycles``
+       is 1,193 (run g100-signoff-1, every check but DRC and LVS, so no
+       sign-off); a whole sign-off run is still to come
    * - G2
      - Judged at placement with ideal clocks, the SRAM read registers and
        the LLR pins read about -0.15 and -1.23 ns at 10.0 ns, because their
@@ -414,9 +415,10 @@ taken into the plan.
        g100-report-paths``, ``tools/path_report.tcl``); sign-off ``slack``.
      - open: at placement the reads read -0.146 ns and the LLR pins -0.370
        ns with register to register at +0.926 ns (g100-place-1); after the
-       tree the reads have +0.30 ns or more and register to register +0.730
-       ns (g100-cts-4), and +0.548 ns on the extracted layout (g100-eco-1),
-       so no pipeline change was made; sign-off not yet run
+       tree register to register is +0.724 ns (g100-cts-4 and g100-cts-6),
+       so no pipeline change was made; sign-off's ``slack`` passes in every
+       mode and corner with +0.220 ns at worst (g100-signoff-1, no DRC or
+       LVS, so no sign-off)
    * - G3
      - ECO 1 added 27 cells, not 22: besides the muxes, 3 buffers for a
        ninth load and 2 diodes on the marker nets, which ran 1.8 mm from
@@ -433,9 +435,11 @@ taken into the plan.
        registers within 300 um of a spare mux, and 22 spare muxes within
        300 um of the sequencer); the scan shift check on the grade's
        database with the spare flops on the chains.
-     - open: the floorplan check's reach figure is in force for the grade;
-       the run that adds the reach-driven groups is g100-cts-5; sign-off and
-       the scan shift check not yet run
+     - open: on the grade's final database the floorplan check counts 49
+       groups of 931 cells, every control unit within 245 um of a spare mux
+       and 24 spare muxes within 300 um of the sequencer, with full scan and
+       the 49 spare flops on the chains, and the scan shift check passes on
+       all 20 chains (g100-eco-2); a whole sign-off run is still to come
    * - G4
      - ``constraints/ports.sdc`` bounded ``rst_n``, ``trst_n`` and
        ``spi_miso`` with a literal 11.428 ns whose reason is one core
@@ -452,10 +456,11 @@ taken into the plan.
      - open: an early sign-off run of release 1.0 reads the same effective
        SDC as rebuild-3 in every mode and corner; rebuilt from placement on
        commit ``1dcb98a``, release 1.0's and ECO 1's final netlists and
-       databases are byte-equal to rebuild-3's (g4-rebuild-1); the stage
-       settings added after that commit, off by default, are rebuilt with
-       the grade's release, and sign-off's ``exceptions`` and ``sdc`` of
-       every configuration are not yet run
+       databases are byte-equal to rebuild-3's (g4-rebuild-1), and release
+       1.0 rebuilt from scan stitching on the later clock tree and ECO
+       settings again (g4-rebuild-2); the grade's ``exceptions`` and
+       ``sdc`` pass (g100-signoff-1); a whole sign-off run of every
+       configuration is still to come
    * - G5
      - The +1.452 ns internal slack is release 1.1's (rebuild-3), not
        release 1.0's, and the +0.75 ns SRAM read margin assumed a 0.7 ns
@@ -463,13 +468,14 @@ taken into the plan.
        less the on-chip variation of unshared branches.
      - minor
      - Figures cited from their runs; the read margin stated as about
-       +0.45 ns, and set per macro by the clock tree's SRAM lead step.
+       +0.45 ns, and set per macro by the clock tree (the macro's clock tap,
+       then the SRAM lead step where a macro still needs one).
      - The grade's clock tree record: read slack per macro at the slow
        corner.
-     - open: per macro +0.298 to +0.568 ns on the slot buffer at the tree
-       with a 0.6 ns lead (g100-cts-4) and -0.077 ns at global route; with a
-       1.0 ns lead +0.450 to +0.806 ns on the extracted layout, but the
-       read registers then arrive 1.72 ns after the earliest registers,
-       against the 0.6 ns skew limit (g100-eco-1); the macros' own clocks
-       arrive 0.3 ns later on the extraction than the tree stage estimated;
-       sign-off not yet run
+     - open: a lead made of delay cells in front of the read registers
+       closed the reads but broke the clock's skew (1.724 ns, g100-eco-1);
+       with the macros' clocks tapped nearer the pad and no read-register
+       lead (g100-cts-6), the slot buffer's reads have +0.356 to +1.063 ns
+       per macro on the final extraction at the slow corner and ``clk``'s
+       skew is 0.469 ns (g100-eco-2); sign-off's ``slack`` passes
+       (g100-signoff-1, no DRC or LVS, so no sign-off)

@@ -443,10 +443,23 @@ clock pad's rising edge (1.08 against 1.51 ns at 5 pF in the tree stage's
 estimate), and the three delay cells (about 0.76 ns there) cover it. At the
 slow corner the setup side binds, because the delay cells slow down by
 about 2.5 times from the fast corner to the slow one (about 1.9 ns at the
-slow corner). In the clock tree stage's estimate of run g100-cts-5 the
-offset leaves 0.297 ns of hold at the fast corner and 0.725 ns of setup at
-the slow corner. The sign-off figures of the grade, which replace these,
-are open.
+slow corner). In the clock tree stage's estimate of run g100-cts-6 the
+offset leaves 0.270 ns of hold at the fast corner and 0.724 ns of setup at
+the slow corner. On the grade's final layout, sign-off's timing of the port
+(run g100-signoff-1, extracted parasitics, 5% on-chip variation, every
+mode) gives:
+
+=============  ===============================  ================================
+Corner         Setup against 5 ns               Hold against 0 ns
+=============  ===============================  ================================
+slow           +0.732 ns (``llr_data[13]``)     +1.318 ns (``llr_data[26]``)
+fast           +3.022 ns (``llr_data[13]``)     +0.278 ns (``llr_data[7]``)
+=============  ===============================  ================================
+
+So at the pins the data change between 0.05 + 0.278 = 0.33 ns (fast
+corner) and 4.65 - 0.732 = 3.92 ns (slow corner) after ``llr_clk`` rises,
+inside the decoder's window of 0.05 to 4.65 ns. That run left out DRC and
+LVS, so these figures are not yet signed off.
 
 Spare cells, release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~

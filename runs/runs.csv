@@ -45,3 +45,6 @@ g100-cts-6,clock tree (grade; SRAM clocks tapped nearer the pad; delay cells in 
 g100-grt-3,global route (grade; on g100-cts-6),0.141,0.000,0.046,0,,5041788,,g100-route-2.rst
 g100-route-2,detailed route (grade; on g100-grt-3; clk insertion 3.082 and skew 0.763 ns on the nominal extraction),,,,0,0,,,g100-route-2.rst
 g4-rebuild-2,release 1.0 rebuilt from scan stitching on the grade's clock tree and ECO settings (final netlist and database equal to rebuild-3's; ECO 1 not rerun: inputs equal),1.460,0.000,0.026,0,,,,g4-rebuild-2.rst
+g100-eco-2,ECO rounds and closing rounds (grade; on g100-route-2; late-register step; clk insertion 2.784 and skew 0.469 ns on the final extraction),0.239,,0.031,0,,,,g100-eco-2.rst
+g100-final-2,final (grade; sign-off candidate),0.353,0.000,0.034,0,,5044188,,g100-eco-2.rst
+g100-signoff-1,sign-off of the grade without drc and lvs (--only; 23 passed; marker run's bench fault fails bench gatesim coverage and mutants),0.220,,0.031,,,924760,90715,g100-signoff-1.rst

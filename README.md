@@ -35,21 +35,25 @@ The release run release-1.1,
 PASS on the same ECO database with no pending row and every figure within
 its record (commit `e21f9dd`, `runs/release-1.1.rst`).
 
-**Release 2.0, the 100 MHz grade: in progress, not signed off.** Release
-1.1's function is being laid out again with `clk` and `llr_clk` at 10.0 ns
-(`grade100/README.rst`, *Specification*, section The 100 MHz grade). The
-grade's flow has run through detailed routing and its ECO rounds (runs
-g100-place-1, g100-cts-1 to g100-cts-5, g100-grt-1 and -2, g100-route-1,
-g100-eco-1; `runs/`). On the extracted layout the SRAM reads close, but the
-1.0 ns read-register lead that closes them puts `clk`'s insertion at 3.889 ns
-and its skew at 1.72 ns against 3.5 and 0.6 (run g100-eco-1), so the clock
-tree is being reworked and the grade's sign-off is open. Releases 1.0 and 1.1,
-rebuilt on the changed constraint and stage files of commit `1dcb98a`, give
-final netlists and databases byte-equal to rebuild-3's (run g4-rebuild-1);
-the stage settings added after that commit are off by default and are
-rebuilt by the next `make signoff-1.0`. The locked bench's
-marker run fails at 10.0 ns for a cause of the bench's own, which stands in
-`signoff/pending` (below).
+**Release 2.0, the 100 MHz grade: laid out and closed at 10.0 ns, not signed
+off.** Release 1.1's function is laid out again with `clk` and `llr_clk` at
+10.0 ns (`grade100/README.rst`, *Specification*, section The 100 MHz grade).
+On the grade's final database (run g100-eco-2, commit `750ca3e`), sign-off
+with every check but DRC and LVS (run g100-signoff-1, `--only`, so no
+sign-off) passes 23 checks: setup and hold in every mode and corner (worst
++0.220 and +0.031 ns), the port budgets, clocks, electrical, power, IR,
+equivalence, goals. `clk` insertion is 2.784 ns and skew 0.469 ns on the
+slow-corner extraction, and every project check run on the database passes.
+What keeps the grade from sign-off: the locked bench's marker run fails at
+10.0 ns for a cause of the bench's own, which fails `bench`, `gatesim`,
+`coverage` and `mutants` (five rows in `signoff/pending`), and DRC and LVS
+have not been run on the grade. Release 1.0 rebuilt from scan stitching on
+the grade's scripts gives a final database and netlist byte-equal to
+rebuild-3's (run g4-rebuild-2).
+
+![The grade's routed chip: the same die, pad ring and macro places as release 1.x](doc/layout_g100.png)
+
+The picture is the grade's final database of run g100-eco-2 (`make g100-images`, copied to `doc/layout_g100.png`).
 
 ## Targets and measured figures
 
@@ -108,6 +112,31 @@ same text).
 | Virus power against the workload, final netlist | at least 1.2 times | 1.350 (49.029 mW against 36.315 mW) | `make eco1-checks` in rebuild-3 |
 | Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | 28 of 30, 17 of 20; coverage 3 of 3 items; 6 of 6 | rebuild-3, release-1.1 |
 | DRC, LVS | no marker, every pin and device | LVS 24 of 24 items; no counted DRC marker with all 863 of the kit's rules and density in rebuild-3, and with the release run's rules in release-1.1 (eco1-4's pSD.b marker beside `eco1_fanout_buf_0` is closed by the gap fill) | rebuild-3, release-1.1 |
+
+Release 2.0 (the 100 MHz grade), not signed off: figures of the grade's
+final database (run g100-eco-2, commit `750ca3e`) from sign-off without DRC
+and LVS (run g100-signoff-1, `--only`) and the project checks
+(`make g100-check-*`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at the slow corner, every mode, `clk` at 10.0 ns | slack at least 0 | met; worst +0.220 ns (`slot_buffer.read_bank` to `carrier_seq.carrier_loop[2]`) | g100-signoff-1 |
+| Hold, recovery, removal, every mode | at least 0 | met; worst hold +0.031 ns (`tms` into the TAP state register, fast corner) | g100-signoff-1 |
+| SRAM reads | slack at least 0 | +0.356 ns at worst (bank 0 macro 2 and bank 1 macro 3), with no delay cell in front of the read registers | `make g100-report-paths` on g100-eco-2 |
+| LLR port against `llr_clk` | 5 ns / 0 ns | setup +0.732 ns (slow), hold +0.278 ns (fast) | g100-signoff-1 |
+| Sample port, TAP | 9/2 ns of 20 ns, 40 ns | sample port setup +7.833, hold +1.062 ns; `tdo` +2.072 ns, TAP input hold +0.031 ns | g100-signoff-1 |
+| Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.784 / 0.469 ns, `smp_clk` 1.732 / 0.375 ns | `make g100-check-clock` on g100-eco-2 |
+| Cycles between carriers, slot latency | at most 1,250 and 17,500 | 1,193 and 14,618 | g100-signoff-1 |
+| Static IR drop at the virus power | 1.6% | VDD 0.369%, VSS 0.352% (119.4 mW on the virus run at 10 ns) | g100-signoff-1 |
+| Virus power against the workload, final netlist | at least 1.2 times | not finished in this session | |
+| Memory BIST and bench runs on the final netlist | passes | 22 of 24 gate-level items; `test=mbist` passes; the marker run fails for the bench's fault | g100-signoff-1 |
+| Mutants, coverage | 85% / 70%, 90% | not measured: the marker run fails on the RTL (bench fault, `signoff/pending`) | g100-signoff-1 |
+| Scan shift | 20 chains | 20 of 20, the 49 spare flops on the chains | `make g100-check-scan` |
+| Spare cells | the plan's groups within reach | 49 groups, 931 cells; every control unit within 245 um of a spare mux; 24 spare muxes within 300 um of the sequencer | `make g100-check-floorplan-final` |
+| Die, utilization | 15.55 to 15.56 mm2 | 15.555 mm2, 53.9% of the core with macros | g100-signoff-1, floorplan check |
+| Signal layers, TopMetal2 spacing | Metal1 to Metal5; TM2.bR | met | `make g100-check-layers`, `g100-check-tm2` |
+| Antennas, routing, equivalence, RTL match | no violation; proved | pass | g100-signoff-1 |
+| DRC, LVS | no marker, every pin and device | not run | |
 
 The bench figures come from the sign-off's bench and goals checks: the
 longest gap between carriers with LLRs (1,196) is the workload run's, the
@@ -262,42 +291,48 @@ Closed:
   effective SDC as rebuild-3 in every mode and corner, apart from the
   propagated-clock lines that an early run leaves out.
 - The grade's frame: design file (`grade100/design.json`), flow settings
-  (`flow/config_100.mk`, `flow/stages_100.mk`), `make g100-TARGET` at seven
-  threads, `make signoff-1.0`, `signoff-1.1`, `signoff-2.0`, and the CI steps.
-  Each shared stage script keeps release 1.x's behaviour by default:
-  release 1.0 and ECO 1 rebuilt from placement on commit `1dcb98a` give
-  final netlists and databases byte-equal to rebuild-3's and GDS equal in
-  content (run g4-rebuild-1, `runs/g4-rebuild-1.rst`).
-- Placement, clock tree, global and detailed routing and ECO rounds at
-  10.0 ns (runs g100-place-1 to g100-eco-1): register to register +0.926 ns
-  at placement, +0.724 ns after the tree and +0.548 ns on the extracted
-  layout, so no RTL change; the LLR port with its tap on the leaf next to
-  its pad, a `sg13g2_buf_16` in front of every pad and three delay cells a
-  data pad (+0.297 ns hold at the fast corner and +0.725 ns setup at the
-  slow corner in the tree stage's estimate); spare groups with six muxes, a
-  diode and a scan flop on the chains, every control unit within 245 um of
-  a spare mux. The detailed route ends with no router violation.
+  (`flow/config_100.mk`, `flow/stages_100.mk`, and `flow/eco_100.mk` for the
+  rounds on the routed database), `make g100-TARGET` at seven threads, `make
+  signoff-1.0`, `signoff-1.1`, `signoff-2.0`, and the CI steps. Each shared
+  stage script keeps release 1.x's behaviour by default: release 1.0 and
+  ECO 1 rebuilt from placement on commit `1dcb98a` (run g4-rebuild-1), and
+  release 1.0 rebuilt from scan stitching on commits `b470936` and
+  `da0d1f0` (run g4-rebuild-2), give final netlists and databases
+  byte-equal to rebuild-3's and GDS equal in content.
+- The grade's layout at 10.0 ns (runs g100-place-1 to g100-eco-2): register
+  to register +0.926 ns at placement, +0.724 ns after the tree and
+  +0.220 ns at sign-off, so no RTL change; the SRAM clocks tapped nearer
+  the pad through their own repeaters, so the reads close (+0.356 ns at
+  worst on the extraction) with no delay in front of the read registers,
+  and `clk`'s insertion and skew are 2.784 and 0.469 ns (run g100-eco-2;
+  the first attempt, g100-eco-1, had 3.892 and 1.724 ns); the LLR port with
+  its tap on the leaf next to its pad, a `sg13g2_buf_16` in front of every
+  pad and three delay cells a data pad (sign-off: +0.732 ns setup at the
+  slow corner, +0.278 ns hold at the fast corner); spare groups with six
+  muxes, a diode and a scan flop on the chains, every control unit within
+  245 um of a spare mux.
+- On that database, every sign-off check that the bench does not decide,
+  but DRC and LVS (run g100-signoff-1, `runs/timing-g100-signoff-1.rst`),
+  and the project checks for clock insertion and skew, scan shift, reset
+  X-check, signal layers, TopMetal2 spacing and the final floorplan.
 
 Open:
-- The SRAM reads against `clk`'s insertion and skew (run g100-eco-1): a
-  lead built from delay cells in front of the read registers closes the
-  reads (+0.450 ns at worst on the extraction) but makes those registers
-  the latest of the die, 1.72 ns after the earliest. The next attempt brings
-  the late macros' clocks earlier from the tree near them and keeps the read
-  registers among the others.
-- The closing rounds, the grade's project checks and its sign-off; the
-  release run.
 - `camborne_demod_100:bench:run/test=marker`: the locked bench plans MBIST
   to act 9.5 `clk` cycles after Update-IR, a figure measured at 11.428 ns;
   at 10.0 ns the TAP's request, set half a `tck` period after Update-IR,
   acts one cycle later, and the marker run fails (`grade100/README.rst`).
-  The same miss will show in the gate-level and mutant runs of the grade's
-  sign-off. The bench is locked for this grade, so the row stands until the
-  bench changes.
-- Review rows G1 to G5 (`doc/design_review.rst`) stay open until the
-  grade's sign-off gives their figures.
-- The LLR port window of the integration notes is derived from sign-off's
-  figures, which the grade does not have yet.
+  The same run fails `gatesim` (synthesised and final netlist), and
+  because coverage and mutants are measured over every run, `coverage` and
+  `mutants` end in error; four more rows in `signoff/pending` say so. The
+  bench is locked for this grade, so these rows stand until the bench
+  changes, and release 2.0 cannot be declared with it.
+- DRC and LVS of the grade's GDS, and a whole `make signoff-2.0` run (and
+  `make signoff-1.0` and `signoff-1.1` on the current scripts): not run in
+  this session.
+- The power ratio check on the grade's final netlist: started, not finished
+  in this session.
+- Review rows G1 to G5 (`doc/design_review.rst`) stay open until a whole
+  sign-off run gives their figures.
 
 Where each check of the grade runs:
 

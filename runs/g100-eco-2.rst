@@ -98,5 +98,7 @@ unknown after reset in RTL or netlist, no wire above Metal5, no TopMetal2
 spacing fault, 53.9% utilization (cells 922,074 um2, macros
 4,119,430 um2), full scan with the 49 spare flops on the chains, 49 spare
 groups of 931 cells with every control unit within 245 um of a spare mux.
-The power ratio check was not run in this session. Sign-off on this
-database: run g100-signoff-1.
+``make g100-check-power-ratio`` (17 minutes) gives a ratio of 1.358
+(limit 1.2): core power 58.637 mW on the virus run against 43.172 mW on the
+workload, typical corner, the final netlist with its extraction. Sign-off on
+this database: run g100-signoff-1.

@@ -128,7 +128,7 @@ and LVS (run g100-signoff-1, `--only`) and the project checks
 | Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.784 / 0.469 ns, `smp_clk` 1.732 / 0.375 ns | `make g100-check-clock` on g100-eco-2 |
 | Cycles between carriers, slot latency | at most 1,250 and 17,500 | 1,193 and 14,618 | g100-signoff-1 |
 | Static IR drop at the virus power | 1.6% | VDD 0.369%, VSS 0.352% (119.4 mW on the virus run at 10 ns) | g100-signoff-1 |
-| Virus power against the workload, final netlist | at least 1.2 times | not finished in this session | |
+| Virus power against the workload, final netlist | at least 1.2 times | 1.358 (58.637 mW against 43.172 mW of core power, typical corner, extracted parasitics) | `make g100-check-power-ratio` on g100-eco-2 |
 | Memory BIST and bench runs on the final netlist | passes | 22 of 24 gate-level items; `test=mbist` passes; the marker run fails for the bench's fault | g100-signoff-1 |
 | Mutants, coverage | 85% / 70%, 90% | not measured: the marker run fails on the RTL (bench fault, `signoff/pending`) | g100-signoff-1 |
 | Scan shift | 20 chains | 20 of 20, the 49 spare flops on the chains | `make g100-check-scan` |
@@ -314,7 +314,8 @@ Closed:
 - On that database, every sign-off check that the bench does not decide,
   but DRC and LVS (run g100-signoff-1, `runs/timing-g100-signoff-1.rst`),
   and the project checks for clock insertion and skew, scan shift, reset
-  X-check, signal layers, TopMetal2 spacing and the final floorplan.
+  X-check, signal layers, TopMetal2 spacing, the final floorplan and the
+  power ratio (1.358).
 
 Open:
 - `camborne_demod_100:bench:run/test=marker`: the locked bench plans MBIST
@@ -329,8 +330,6 @@ Open:
 - DRC and LVS of the grade's GDS, and a whole `make signoff-2.0` run (and
   `make signoff-1.0` and `signoff-1.1` on the current scripts): not run in
   this session.
-- The power ratio check on the grade's final netlist: started, not finished
-  in this session.
 - Review rows G1 to G5 (`doc/design_review.rst`) stay open until a whole
   sign-off run gives their figures.
 

@@ -52,10 +52,23 @@ Besides, the clock tree stage of commit ``b470936`` was run by hand on
 release 1.0's stitched placement (eight threads) and wrote a ``4_cts.odb``
 byte-equal to rebuild-3's.
 
+The ECO rounds at commit ``750ca3e``
+------------------------------------
+
+The ECO script changed once more after ``da0d1f0`` (commit ``750ca3e``: the
+late-register step walks through local clock buffers), inside the step that
+only ``ECO_LATE_WINDOW`` turns on. The clone was brought to ``750ca3e`` and
+the same command run again, from 21:16 to 22:55 UTC, exit 0. Make redid the
+extraction, both ECO rounds, the open-net stage, both closing rounds, the
+final stage and the GDS of release 1.0; ECO 1 again did not run. Release
+1.0's ``6_final.odb`` and ``6_final.v`` are again byte-equal to the copies
+taken before the first run, and its GDS equal in content::
+
+  final: slow corner WNS 1.460 ns, TNS 0.000 ns, fast corner hold 0.026 ns, TNS 0.000 ns
+
 What this does not show
 -----------------------
 
-The ECO script changed once more after ``da0d1f0`` (commit ``750ca3e``:
-the late-register step walks through local clock buffers). That change lies
-inside the step that only ``ECO_LATE_WINDOW`` turns on; release 1.0's ECO
-rounds were not rerun with it.
+Later commits change docs, run records and ``signoff/pending`` only. No
+sign-off run of release 1.0 or 1.1 was made on these databases in this
+session (``make signoff-1.0``, ``make signoff-1.1``).

@@ -297,7 +297,8 @@ Closed:
   stage script keeps release 1.x's behaviour by default: release 1.0 and
   ECO 1 rebuilt from placement on commit `1dcb98a` (run g4-rebuild-1), and
   release 1.0 rebuilt from scan stitching on commits `b470936` and
-  `da0d1f0` (run g4-rebuild-2), give final netlists and databases
+  `da0d1f0` and its ECO rounds again on `750ca3e`, whose scripts built the
+  grade's database (run g4-rebuild-2), give final netlists and databases
   byte-equal to rebuild-3's and GDS equal in content.
 - The grade's layout at 10.0 ns (runs g100-place-1 to g100-eco-2): register
   to register +0.926 ns at placement, +0.724 ns after the tree and

@@ -6,7 +6,7 @@ drc, lvs and record> -j 10 --out build/signoff-100-a2`` on run g100-eco-2's
 final database (commit ``750ca3e``'s scripts), from 22:03 to 22:18 UTC.
 Because it names its checks (``--only``), the run is no sign-off, and DRC,
 LVS and the record check were not run: the deck's run alone took 98 minutes
-on release 1.0, more than was left of this session. ``make signoff-2.0``
+on release 1.0, more than the time left for this run. ``make signoff-2.0``
 runs them all.
 
 ::

@@ -329,8 +329,8 @@ Open:
   bench is locked for this grade, so these rows stand until the bench
   changes, and release 2.0 cannot be declared with it.
 - DRC and LVS of the grade's GDS, and a whole `make signoff-2.0` run (and
-  `make signoff-1.0` and `signoff-1.1` on the current scripts): not run in
-  this session.
+  `make signoff-1.0` and `signoff-1.1` on the current scripts): not yet
+  run.
 - Review rows G1 to G5 (`doc/design_review.rst`) stay open until a whole
   sign-off run gives their figures.
 

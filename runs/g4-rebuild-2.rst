@@ -70,5 +70,5 @@ What this does not show
 -----------------------
 
 Later commits change docs, run records and ``signoff/pending`` only. No
-sign-off run of release 1.0 or 1.1 has yet been made on these databases
- (``make signoff-1.0``, ``make signoff-1.1``).
+sign-off run of release 1.0 or 1.1 has yet been made on these databases (``make signoff-1.0``,
+``make signoff-1.1``).

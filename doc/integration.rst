@@ -199,7 +199,7 @@ Reset       Minimum length                     Acts on
   ``smp_start``. A slot that was being sent during a reset is lost.
 
 The resets ``CTRL.core_reset`` and ``CTRL.sample_reset`` are written over
-SPI and must be held by two frames.
+SPI, each set by one write frame and cleared by the next or a later one.
 
 Power-up sequence
 -----------------
@@ -209,7 +209,7 @@ Power-up sequence
 3. Keep ``rst_n`` low for at least 100 ns with both clocks running, then
    release it.
 4. Release ``trst_n`` only if the TAP will be used.
-5. Read ``ID`` (0xCD01) over SPI, and write ``LLR_SCALE`` and ``LOOP`` if
+5. Read ``ID`` (0xCD02, 0xCD01 in release 1.0) over SPI, and write ``LLR_SCALE`` and ``LOOP`` if
    their reset values do not suit the link.
 6. Optionally run the memory test (below) before the first slot.
 7. Start the first slot with ``smp_start``. It fills bank 0, and its first
@@ -220,12 +220,12 @@ LLR framing
 -----------
 
 The LLR port carries no carrier index and has no back-pressure. The decoder
-frames carriers on ``llr_last`` and numbers them from the slot's modulation
-codes, skipping reserved carriers. After a reset of the core side or a memory
-test the port is idle for at least 8,192 ``clk`` cycles (93.6 us) before the
-first transfer of the next slot, and it is never idle that long inside a slot.
-The decoder must discard an unfinished carrier after 8,192 idle cycles and
-take the next transfer as the first carrier with LLRs of a new slot.
+numbers the carriers 0 to 11 by ``llr_last``, a marker being a carrier of one
+transfer. After a reset of the core side or a memory test the port is idle
+for at least 8,192 ``clk`` cycles (93.6 us) before the first transfer of the
+next slot, and it is never idle that long inside a slot. The decoder must
+discard an unfinished carrier after 8,192 idle cycles and take the next
+transfer as carrier 0 of a new slot.
 
 Memory test
 -----------
@@ -383,6 +383,13 @@ the releases apart by ``ID`` (0xCD02, release 1.0 0xCD01) and the tester by
 the IDCODE version (0x2CD3D001, release 1.0 0x1CD3D001). Pins, pin order,
 outline, clock tree and power grid are those of release 1.0.
 
+On releases 1.0 and 1.1 the TAP acts half a ``tck`` period late (*Interface*,
+section TAP). A tester reads the pins after ``EXTEST`` or an update from the
+rising edge that leaves Update-IR or Update-DR, gives one more rising
+``tck`` edge once the controller is in Test-Logic-Reset before it stops
+``tck`` (five cycles with ``tms`` high and one with it low do), and uses
+``SAMPLE`` only while the LLR port is idle.
+
 ECO 1 used 49 spare gates of groups 2, 3, 4, 5, 7, 8, 9, 10, 14, 31 and 36,
 and placed 27 new cells in free sites (``runs/eco1-3.rst``): 22
 ``sg13g2_mux2_2`` beside the sequencer's registers, where no spare mux lay
@@ -418,7 +425,11 @@ Release 2.0 runs ``clk`` and ``llr_clk`` at 100 MHz (10.0 ns) with release
 1.1's function, pins, pin order, package, ``ID`` and IDCODE. For the board
 the differences are the clock frequency, the LLR port's timing below, and
 the slot latency in time: at most 17,500 ``clk`` cycles, 0.175 ms. The
-sample port (50 MHz), the SPI port and the TAP are unchanged.
+sample port (50 MHz) and the SPI port are unchanged, and so is the TAP's
+timing at its pins. The TAP's instruction, modes and update stages act on
+the falling edge of ``tck`` in their state, half a period earlier than in
+release 1.x, and ``SAMPLE`` may be used while slots stream (*Interface*,
+section TAP).
 
 LLR port timing, release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,21 +481,21 @@ as in release 1.x (41), five along the east strip beside the LLR output
 registers, and three beside control registers that lay more than 240 um
 from every group. Each holds:
 
-===================  =====
-Cell                 Count
-===================  =====
-``sg13g2_nand2_2``   2
-``sg13g2_nor2_2``    2
-``sg13g2_inv_4``     2
-``sg13g2_buf_4``     1
-``sg13g2_and2_2``    1
-``sg13g2_mux2_2``    6
-``sg13g2_a21oi_2``   1
-``sg13g2_o21ai_1``   1
-``sg13g2_xor2_1``    1
-``sg13g2_antennanp`` 1
-``sg13g2_sdfrbp_1``  1
-===================  =====
+====================  =====
+Cell                  Count
+====================  =====
+``sg13g2_nand2_2``    2
+``sg13g2_nor2_2``     2
+``sg13g2_inv_4``      2
+``sg13g2_buf_4``      1
+``sg13g2_and2_2``     1
+``sg13g2_mux2_2``     6
+``sg13g2_a21oi_2``    1
+``sg13g2_o21ai_1``    1
+``sg13g2_xor2_1``     1
+``sg13g2_antennanp``  1
+``sg13g2_sdfrbp_1``   1
+====================  =====
 
 The gates and the diode are marked do not touch, with every gate input tied
 low and the diode left open. The flop is a scan flop on a chain: its clock

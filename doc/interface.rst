@@ -339,7 +339,10 @@ two-stage synchronizers, so ``spi_sclk`` is at most 5 MHz with high and low
 times of at least 90 ns, and ``spi_cs_n`` is high for at least 200 ns between
 frames. The port uses SPI mode 0: the host changes ``spi_mosi`` after the
 falling edge of ``spi_sclk`` and the chip samples it at the rising edge, and
-the chip changes ``spi_miso`` within 70 ns of a falling edge.
+the chip changes ``spi_miso`` within 70 ns of a falling edge. ``spi_cs_n``
+falls at least 90 ns before the first rising edge of ``spi_sclk`` and rises
+no earlier than the falling edge after the 24th. ``spi_miso`` is 0 within
+70 ns after ``spi_cs_n`` rises.
 
 A frame is 24 bits, most significant bit first:
 
@@ -351,7 +354,8 @@ Bits      Content
 15:0      write data, or read data on ``spi_miso``
 ========  ===================================================
 
-A write takes effect in the ``clk`` cycle after the 24th rising edge. A frame
+A write takes effect on the third rising edge of ``clk`` after the 24th
+rising edge of ``spi_sclk``. A frame
 that ends early is ignored, and bits after the 24th are ignored. A read
 returns the register as it was when the address was complete, on
 ``spi_miso`` from the falling edge after bit 16. ``spi_miso`` is 0 outside
@@ -384,14 +388,20 @@ Bit   Name              Set when
 0     ``short_slot``    a slot was cut short by ``smp_start``
 1     ``long_slot``     transfers arrived after a slot's last sample
 2     ``overrun``       a slot was ignored because its bank was not free
-3     ``reserved``      a carrier with the reserved code was processed
+3     ``reserved``      a carrier with the reserved code was processed, on
+                        the ``clk`` edge that launches its marker
 4     ``bist_abort``    memory test dropped a slot in progress
 ====  ================  ====================================================
 
 ``LLR_SCALE`` and ``LOOP`` are sampled in the cycle in which a carrier's first
-lane step issues, so a carrier uses one setting throughout, and a write that
-takes effect before that cycle applies to that carrier. ``SLOTS`` counts slots whose twelve carriers were
-processed. ``BIST`` bits 0 to 7 are the slot-buffer macros, bank 0 macros 0 to
+lane step issues, 17 ``clk`` cycles before the carrier's first transfer (18
+at 4-QAM), so a carrier uses one setting throughout. That cycle cannot be
+seen at the pins, so a write that takes effect within those cycles before a
+carrier's first transfer may apply to that carrier or to the next.
+``SLOTS`` counts a slot once carrier 11's last lane step has drained, 9 to
+12 ``clk`` cycles before the edge that launches carrier 11's ``llr_last``,
+or one cycle after the edge that launches the marker when carrier 11 is
+reserved. ``BIST`` bits 0 to 7 are the slot-buffer macros, bank 0 macros 0 to
 3 then bank 1 macros 0 to 3, and bits 8 and 9 the even and odd estimate macros.
 
 Resets
@@ -402,10 +412,11 @@ Reset                      Minimum length        Effect
 =========================  ====================  ===============================================
 ``rst_n`` low              100 ns, both clocks   everything but the TAP controller and its
                            running               instruction register; clears ``test_mode``
-``CTRL.core_reset`` = 1    held by two frames    core side: slot writer and buffer control,
-                                                 estimator, lanes, integrators, sequencer,
-                                                 LLR port; the sample FIFO as one unit
-``CTRL.sample_reset`` = 1  held by two frames    sample side and the sample FIFO as one unit
+``CTRL.core_reset`` = 1    set by one write      core side: slot writer and buffer control,
+                           frame and cleared     estimator, lanes, integrators, sequencer,
+                           by the next or a      LLR port; the sample FIFO as one unit
+                           later one
+``CTRL.sample_reset`` = 1  as ``core_reset``     sample side and the sample FIFO as one unit
 ``trst_n`` low             100 ns                TAP controller, instruction register and
                                                  ``test_mode``
 memory test                while it runs         core side and sample side, as above
@@ -446,8 +457,10 @@ Case                                   Outcome
 =====================================  ================================================
 SPI write and hardware set of one      the bit stays set
 ``STATUS`` bit
-SPI write of ``LLR_SCALE`` or          used from the next carrier
-``LOOP`` during a carrier
+SPI write of ``LLR_SCALE`` or          used from the next carrier, or from the one
+``LOOP`` during a carrier              after it if the write takes effect within 17
+                                       cycles (18 at 4-QAM) before that carrier's
+                                       first transfer (see Registers)
 ``MBIST`` loaded during traffic        core and sample sides held in reset; the slot
                                        being filled or processed is dropped and
                                        ``STATUS.bist_abort`` set; the LLR port stops at
@@ -477,6 +490,14 @@ sample sides are held in reset and ``BIST.running`` is 1. At its end
 TAP's ``MBIST`` register. Each macro's enables stay low for two cycles around
 every change of its BIST enable.
 
+The request passes a two-stage synchronizer and the test's start register
+before it resets the core side, so ``llr_valid`` is low from the fifth rising
+``clk`` edge after the ``tck`` edge at which ``MBIST`` becomes the
+instruction (see TAP). ``BIST.done`` is set as the hold is dropped. The core
+side is released two ``clk`` edges later and the sample side after one
+``clk`` edge and two ``smp_clk`` edges, so the sample port accepts again
+within 6 ``smp_clk`` plus 6 ``clk`` periods after ``BIST.done`` is set.
+
 TAP
 ---
 
@@ -505,10 +526,24 @@ The boundary register holds, from ``tdo``, one cell for each input pad
 ``smp_start``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` and ``rst_n`` (26
 cells, capture only), then one for each output pad ``llr_data[0]`` to
 ``llr_data[31]``, ``llr_valid``, ``llr_last``, ``llr_clk`` and ``spi_miso``
-(36 cells, capture and update). ``EXTEST`` drives the output pads from the
-update stages and holds the core's inputs at the values captured when it was
-loaded and at each later Capture-DR. The ``rst_n`` cell only observes, since
-a low ``rst_n`` also ends ``EXTEST``.
+(36 cells, capture and update). The output cells capture the core's outputs,
+in ``EXTEST`` too. ``EXTEST`` drives the output pads from the update stages
+and holds the core's inputs at the values captured when it was loaded and at
+each later Capture-DR. The ``rst_n`` cell only observes, since a low
+``rst_n`` also ends ``EXTEST``.
+
+A new instruction, with ``test_mode``, the memory test request and the
+``EXTEST`` input hold, takes effect on the falling edge of ``tck`` in
+Update-IR, and the update stages load on the falling edge in Update-DR, as
+IEEE 1149.1 requires. In Test-Logic-Reset ``IDCODE`` is in force from the
+first falling edge, so the core has its pins back even if ``tck`` then stops.
+One register selects ``EXTEST`` for every pad and core input, so a pin never
+leaves the core while ``SAMPLE`` is loaded or left, and ``SAMPLE`` can be used
+while slots stream. Releases 1.0 and 1.1 make each of these changes on the
+rising edge that leaves the state, half a ``tck`` period late, and in
+Test-Logic-Reset only on the second rising edge there. They decode
+``EXTEST`` from the instruction bits, so on those releases a pin may carry
+its update stage for a moment while ``SAMPLE`` is loaded or left.
 
 Test mode
 ---------
@@ -522,3 +557,5 @@ placement, so the pairing of scan inputs, scan outputs and clocks is fixed by
 the layout and listed with the hand-off views (chain list) and in the
 integration notes.
 Internal resets are inactive in test mode and ``rst_n`` must stay high.
+Test mode leaves the core's state undefined, so a reset of the core side
+(``rst_n`` or ``CTRL.core_reset``) must follow it before the next slot.

@@ -737,10 +737,10 @@ The 100 MHz grade (release 2.0)
 
 Release 2.0 is a second speed grade: release 1.1's function (with ECO 1's
 reserved-carrier marker), laid out again and closed with ``clk`` and
-``llr_clk`` at 10.0 ns (100 MHz). It is pin-for-pin and package compatible
-with release 1.x. ``ID`` (0xCD02) and the IDCODE version (2) are release
-1.1's, because the function is the same; the part marking tells the grades
-apart.
+``llr_clk`` at 10.0 ns (100 MHz), with the TAP's updates on the falling edge
+of ``tck``. It is pin-for-pin and package compatible with release 1.x.
+``ID`` (0xCD02) and the IDCODE version (2) are release 1.1's, and the part
+marking tells the grades apart.
 
 Targets
 ~~~~~~~
@@ -758,6 +758,19 @@ core power is about 14% above release 1.x's and the grid stays as it is.
 
 What changes
 ~~~~~~~~~~~~
+
+TAP
+  The grade's one RTL change from release 1.1 is in ``jtag_tap``
+  (``grade100/rtl.patch``). The instruction register, ``test_mode``, the
+  memory test request, the ``EXTEST`` input hold and the boundary update
+  stages load on the falling edge of ``tck`` in Update-IR, Update-DR,
+  Capture-DR and Test-Logic-Reset, as IEEE 1149.1 requires, where release
+  1.x loads them on the rising edge that leaves the state. A register of its
+  own, loaded with the instruction, selects ``EXTEST`` at every output pad
+  and core input, in place of a decode of the four instruction bits that
+  could pass through the ``EXTEST`` code while ``SAMPLE`` was loaded. The
+  falling-edge registers take their data from the controller half a
+  ``tck`` period after it changes, and the constraints need no change.
 
 Constraints
   The constraint files are release 1.x's. They take the core period from
@@ -833,7 +846,7 @@ Spare cells
   uses one keeps full scan.
 
 Pipeline
-  No RTL change was needed: after the clock tree, with propagated clocks,
+  No pipeline change was needed: after the clock tree, with propagated clocks,
   the worst register-to-register path has +0.72 ns at 10.0 ns (runs
   g100-cts-4 and g100-cts-6), and +0.220 ns in sign-off's timing of the
   final layout (run g100-signoff-1); the phase loop keeps its 6 cycles and

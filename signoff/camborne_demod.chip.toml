@@ -1,5 +1,5 @@
 # the chip's sign-off settings that every grade shares: macros, corners, power workload, board load, scan
-# insertion, macro pins and clock-domain crossings; each grade's modes name its own constraints
+# insertion, macro pins and clock-domain crossings; each grade's modes and TAP crossings are its own
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
@@ -76,22 +76,10 @@ to = ["u_core.u_smp_fifo.rd_data"]
 reason = "FIFO words are read only once the synchronized write pointer shows them written, and stay unchanged until the synchronized read pointer frees them"
 
 [[crossing]]
-scheme = "static"
-from = ["u_core.u_jtag_tap.input_hold", "u_core.u_jtag_tap.ir_stored", "u_core.u_jtag_tap.boundary_update"]
-reason = "the TAP's instruction and its EXTEST hold and update stages change only in Update-IR or Update-DR, while the core neither runs nor reads them (EXTEST) or while they select nothing"
-
-[[crossing]]
 scheme = "other"
 from = ["spi_cs_n", "spi_mosi", "spi_sclk", "smp_valid", "smp_i", "smp_q", "smp_start", "rst_n", "clk", "u_core.u_llr_tx.llr_data", "u_core.u_llr_tx.llr_last", "u_core.u_llr_tx.llr_valid", "u_core.u_spi_regs.spi_miso"]
 to = ["u_core.u_jtag_tap.boundary", "u_core.u_jtag_tap.input_hold"]
 reason = "IEEE 1149.1 SAMPLE and EXTEST capture the pins in Capture-DR, asynchronously to the core; a pin that changes in the capture window may be read either way, as the standard allows"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["spi_cs_n", "spi_mosi", "spi_sclk"]
-to = ["u_core.u_spi_regs.u_pin_sync.stage"]
-gated_by = ["u_core.u_jtag_tap.ir_stored", "u_core.u_jtag_tap.input_hold"]
-reason = "the SPI pins are oversampled in the clk domain through a two-stage sync_ff, behind the EXTEST input mux that the TAP's instruction selects"
 
 [[crossing]]
 scheme = "other"

@@ -855,10 +855,13 @@ Pipeline
 The bench at 10.0 ns
 ~~~~~~~~~~~~~~~~~~~~
 
-The grade runs the bench that signed release 1.1, unchanged, with
-``+period_ns=10.0``. Its marker run plans each MBIST load with a delay of
-9.5 ``clk`` cycles from the falling ``tck`` edge of Update-IR, a figure
-measured at 11.428 ns. The TAP sets its MBIST request on the next rising
-``tck`` edge, 50 ns later, which is 4.375 cycles at 11.428 ns and 5 cycles at
-10.0 ns, so the marker run fails at 10.0 ns on the unchanged design. The
-design's behaviour does not change with the period; the bench's figure does.
+The grade runs release 1.1's bench with ``+period_ns=10.0`` and one patch
+(``grade100/tb.patch``). The tap run checks the output pads 5 ns after the
+falling ``tck`` edge in Update-IR and Update-DR, and the pads back on the
+core with ``tck`` stopped in Test-Logic-Reset. The marker run plans each
+``MBIST`` load from the fifth rising ``clk`` edge after the falling ``tck``
+edge in Update-IR (*Interface*, section Memory test), 5.5 cycles to the
+first capture edge that sees no transfer at any period. Release 1.1's bench
+counts the same five edges from the rising ``tck`` edge that leaves
+Update-IR, 9.5 cycles at 11.428 ns, which is where release 1.1's TAP
+requested the test.

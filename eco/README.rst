@@ -41,9 +41,10 @@ twelve slots in all). At each point no transfer may follow the reset's
 action, the marker leaves whole or not at all, ``ID`` and IDCODE are read in
 the first cycle after the reset ends, and the next slot leaves in full. The
 sweep places each reset's action half a cycle before a ``clk`` edge, from
-the specification's synchronizer depths for ``rst_n`` and ``CTRL``, and from
-a measured 9.5 cycles for ``MBIST``, for which the specification gives no
-figure.
+the specification's synchronizer depths for ``rst_n`` and ``CTRL``, and for
+``MBIST`` 9.5 cycles from the falling ``tck`` edge of Update-IR: the
+specification's five ``clk`` edges, counted from the rising ``tck`` edge that
+leaves Update-IR 50 ns later, which holds at 11.428 ns only.
 
 The twelve runs took 29.3 s together on the RTL under a loaded machine. The
 bench passes on the synthesized and final netlists in sign-off's gate-level

@@ -454,32 +454,28 @@ clock pad's rising edge (1.08 against 1.51 ns at 5 pF in the tree stage's
 estimate), and the three delay cells (about 0.76 ns there) cover it. At the
 slow corner the setup side binds, because the delay cells slow down by
 about 2.5 times from the fast corner to the slow one (about 1.9 ns at the
-slow corner). In the clock tree stage's estimate of run g100-cts-6 the
-offset leaves 0.270 ns of hold at the fast corner and 0.724 ns of setup at
-the slow corner. On the grade's final layout, sign-off's timing of the port
-(run g100-signoff-1, extracted parasitics, 5% on-chip variation, every
+slow corner). On the grade's final layout, sign-off's timing of the port
+(run g100-signoff-2, extracted parasitics, 5% on-chip variation, every
 mode) gives:
 
 =============  ===============================  ================================
 Corner         Setup against 5 ns               Hold against 0 ns
 =============  ===============================  ================================
-slow           +0.732 ns (``llr_data[13]``)     +1.318 ns (``llr_data[26]``)
-fast           +3.022 ns (``llr_data[13]``)     +0.278 ns (``llr_data[7]``)
+slow           +0.877 ns (``llr_data[15]``)     +1.332 ns (``llr_data[26]``)
+fast           +3.161 ns (``llr_data[15]``)     +0.282 ns (``llr_data[26]``)
 =============  ===============================  ================================
 
-So at the pins the data change between 0.05 + 0.278 = 0.33 ns (fast
-corner) and 4.65 - 0.732 = 3.92 ns (slow corner) after ``llr_clk`` rises,
-inside the decoder's window of 0.05 to 4.65 ns. That run left out DRC and
-LVS, so these figures are not yet signed off.
+So at the pins the data change between 0.05 + 0.282 = 0.33 ns (fast
+corner) and 4.65 - 0.877 = 3.77 ns (slow corner) after ``llr_clk`` rises,
+inside the decoder's window of 0.05 to 4.65 ns.
 
 Spare cells, release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's layout places 49 spare groups (931 cells and their tie cells,
-run g100-cts-5's stitched placement): one in every other dense 150 um bin
-as in release 1.x (41), five along the east strip beside the LLR output
-registers, and three beside control registers that lay more than 240 um
-from every group. Each holds:
+The grade's layout places 48 spare groups (912 cells and their tie cells,
+run g100-tap-1): one in every other dense 150 um bin as in release 1.x,
+five along the east strip beside the LLR output registers, and two beside
+control registers that lay more than 240 um from every group. Each holds:
 
 ====================  =====
 Cell                  Count
@@ -503,10 +499,10 @@ comes from a tree leaf within the fanout limit, its reset is tied high and
 its data input low, and it carries no do-not-touch mark, so a metal-only
 change that uses it keeps full scan. Every register of the sequencer, LLR
 transmitter, SPI registers, BIST, clock and reset logic, slot writer,
-sample receiver and FIFO, and TAP controller lies within 245 um of a spare
+sample receiver and FIFO, and TAP controller lies within 246 um of a spare
 mux, and 24 spare muxes lie within 300 um of the sequencer's registers
 (ECO 1 needed 22 there). The TAP's boundary-scan cells, which stand beside
-their pads round the ring, lie up to 474 um from one.
+their pads round the ring, lie up to 243 um from one.
 
 Hand-off views
 --------------

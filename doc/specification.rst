@@ -847,10 +847,11 @@ Spare cells
 
 Pipeline
   No pipeline change was needed: after the clock tree, with propagated clocks,
-  the worst register-to-register path has +0.72 ns at 10.0 ns (runs
-  g100-cts-4 and g100-cts-6), and +0.220 ns in sign-off's timing of the
-  final layout (run g100-signoff-1); the phase loop keeps its 6 cycles and
-  the buffers their 4-cycle read latency.
+  the worst register-to-register path has +1.227 ns at 10.0 ns (run
+  g100-tap-1), and sign-off's timing of the final layout gives +0.381 ns in
+  ``func`` (an SRAM read) and +0.047 ns in ``capture`` (run g100-signoff-2);
+  the phase loop keeps its 6 cycles and the buffers their 4-cycle read
+  latency.
 
 The bench at 10.0 ns
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 g100-tap-1: the grade laid out again with the TAP's falling-edge updates
-=======================================================================
+========================================================================
 
 The grade's sources gain ``grade100/rtl.patch`` (commit ``5e9060b``) and its
 bench ``grade100/tb.patch`` (commit ``8a7f0c5``), and the grade is laid out
@@ -81,3 +81,74 @@ project on the new synthesis (run sig_func1): bench 17 of 17, coverage 3 of
 3, mutants 2 of 2 (survivors 18 and 25 of 30 drawn over all modules,
 98, 106 and 113 of 20 in control logic), gate-level runs on the synthesized
 netlist 12 of 12. Four rows left ``signoff/pending``.
+
+Layout
+------
+
+``make g100-gds`` at seven threads, from 05:06 to 08:16 UTC, exit 0: synthesis
+at 05:06, placement and scan stitching by 05:15, the clock tree by 05:21,
+global route by 05:27, detailed route (no router violation) by 06:30, the two
+ECO rounds and the open-net stage by 07:29, the two closing rounds by 08:11,
+the final stage and the GDS by 08:16. Stage lines::
+
+  place: slow corner WNS -0.483 ns, TNS -74.990 ns, fast corner hold -0.234 ns
+  scan: 20 chains, 5003 clk flops, 384 smp_clk flops, 223 TAP flops tied
+  spare: 2 groups added within 240.0 um of the control units' registers
+  spare: 48 groups of 19 cells
+  cts: 6 SRAM clocks tapped nearer the root
+  cts: slow corner WNS 0.388 ns, TNS 0.000 ns, fast corner hold 0.050 ns, TNS 0.000 ns
+  grt: slow corner WNS 0.110 ns, TNS 0.000 ns, fast corner hold 0.029 ns, TNS 0.000 ns
+  eco: 5_2_route.odb, slow corner WNS 0.388 ns, fast corner hold 0.042 ns, 51 slew and 59 load violations
+  eco: 5_3_eco.odb, slow corner WNS 0.382 ns, fast corner hold 0.039 ns, 45 slew and 51 load violations
+  eco: earliest clk register at 2.302 ns, 41 registers later than 2.752 ns moved up their balancing cells, 13 cells removed
+  eco_close: 5_6_close.odb, slow corner WNS 0.381 ns, fast corner hold 0.037 ns, on its own extraction
+  eco_close: 45 LLR port registers on clk, from 2.408 to 2.777 ns, median 2.719 ns
+  final: slow corner WNS 0.385 ns, TNS 0.000 ns, fast corner hold 0.039 ns, TNS 0.000 ns
+
+Global route had no overflow (Metal2 12.3%, Metal3 12.1% of their
+resources). The tree tapped six SRAM clocks nearer the root (g100-cts-6:
+eight); bank 0 macros 2 and 3 and bank 1 macros 2 and 3 stayed on their
+leaves at 1.62 to 1.68 ns, above the 1.5 ns target, since no tap gave an
+earlier arrival. Their reads still close: ``make g100-report-paths`` on the
+tree's database and on the final one (sign-off's slow and fast extraction
+factors) gives, in ns:
+
+=========================  ===========  ===========  ==============
+Macro                      Read, tree   Read, final  ``A_CLK``, final
+=========================  ===========  ===========  ==============
+bank 0 macro 0             +0.857       +1.096       1.129
+bank 0 macro 1             +0.766       +0.979       1.265
+bank 0 macro 2             +0.388       +0.381       1.774
+bank 0 macro 3             +0.436       +0.456       1.741
+bank 1 macro 0             +0.844       +0.969       1.198
+bank 1 macro 1             +0.816       +0.960       1.192
+bank 1 macro 2             +0.439       +0.453       1.743
+bank 1 macro 3             +0.437       +0.451       1.743
+estimate, even             +4.191       +4.325       1.509
+estimate, odd              +4.633       +4.710       1.501
+=========================  ===========  ===========  ==============
+
+Register to register is +1.227 ns after the tree and +0.480 ns on the final
+extraction in that report; the ``clk`` registers arrive from 2.304 to
+2.777 ns there.
+
+Project checks
+--------------
+
+``make g100-project-checks`` on the final database, beside the sign-off
+run, exit 0:
+
+==================================  ==========================================================
+Check                               Result
+==================================  ==========================================================
+clock insertion and skew            ``clk`` 2.777 / 0.473 ns, ``smp_clk`` 1.805 / 0.407 ns
+                                    (limits 3.5 / 0.6)
+scan shift                          20 of 20 chains, lengths 263 to 264 and 384
+four-state reset run                RTL and final netlist pass
+TopMetal2 spacing, signal layers    pass; signals on Metal2 to Metal5
+final floorplan                     53.9% utilization, full scan (5,610 flops, 223 TAP
+                                    flops tied), 48 spare groups of 912 cells, every control
+                                    unit within 246 um of a spare mux, 24 spare muxes within
+                                    300 um of the sequencer, pinout document unchanged
+power ratio                         1.354 (virus 59.189 mW, workload 43.718 mW)
+==================================  ==========================================================

@@ -48,3 +48,9 @@ g4-rebuild-2,release 1.0 rebuilt from scan stitching on the grade's clock tree a
 g100-eco-2,ECO rounds and closing rounds (grade; on g100-route-2; late-register step; clk insertion 2.784 and skew 0.469 ns on the final extraction),0.239,,0.031,0,,,,g100-eco-2.rst
 g100-final-2,final (grade; sign-off candidate),0.353,0.000,0.034,0,,5044188,,g100-eco-2.rst
 g100-signoff-1,sign-off of the grade without drc and lvs (--only; 23 passed; marker run's bench fault fails bench gatesim coverage and mutants),0.220,,0.031,,,924760,90715,g100-signoff-1.rst
+g100-tap-1-place,place (grade with the TAP's falling-edge updates; ideal clocks),-0.483,-74.990,-0.234,,,,,g100-tap-1.rst
+g100-tap-1-cts,clock tree (grade with the TAP mend; 6 SRAM clocks tapped nearer the root),0.388,0.000,0.050,,,5036731,,g100-tap-1.rst
+g100-tap-1-grt,global route (grade with the TAP mend),0.110,0.000,0.029,0,,5041974,,g100-tap-1.rst
+g100-tap-1-route,detailed route (grade with the TAP mend),,,,0,0,,,g100-tap-1.rst
+g100-tap-1-final,ECO and closing rounds and final (grade with the TAP mend; clk insertion 2.777 and skew 0.473 ns on the final extraction),0.385,0.000,0.039,0,,5047361,,g100-tap-1.rst
+g100-signoff-2,whole sign-off of the grade with the TAP mend (SIGNOFF PASS; 29 passed),0.047,,0.036,,0,927930,90314,g100-signoff-2.rst

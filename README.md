@@ -35,25 +35,23 @@ The release run release-1.1,
 PASS on the same ECO database with no pending row and every figure within
 its record (commit `e21f9dd`, `runs/release-1.1.rst`).
 
-**Release 2.0, the 100 MHz grade: laid out and closed at 10.0 ns, not signed
-off.** Release 1.1's function is laid out again with `clk` and `llr_clk` at
-10.0 ns (`grade100/README.rst`, *Specification*, section The 100 MHz grade).
-On the grade's final database (run g100-eco-2, commit `750ca3e`), sign-off
-with every check but DRC and LVS (run g100-signoff-1, `--only`, so no
-sign-off) passes 23 checks: setup and hold in every mode and corner (worst
-+0.220 and +0.031 ns), the port budgets, clocks, electrical, power, IR,
-equivalence, goals. `clk` insertion is 2.784 ns and skew 0.469 ns on the
-slow-corner extraction, and every project check run on the database passes.
-What keeps the grade from sign-off: the locked bench's marker run fails at
-10.0 ns for a cause of the bench's own, which fails `bench`, `gatesim`,
-`coverage` and `mutants` (five rows in `signoff/pending`), and DRC and LVS
-have not been run on the grade. Release 1.0 rebuilt from scan stitching on
-the grade's scripts gives a final database and netlist byte-equal to
-rebuild-3's (run g4-rebuild-2).
+**Release 2.0, the 100 MHz grade: signed off at 10.0 ns, not yet
+released.** Release 1.1's function is laid out again with `clk` and
+`llr_clk` at 10.0 ns, and with the TAP's updates on the falling edge of
+`tck` as IEEE 1149.1 requires (`grade100/README.rst`, *Specification*,
+section The 100 MHz grade). Release 2.0 is the release that carries that
+mend; releases 1.0 and 1.1 keep their TAP, whose updates act half a `tck`
+period late (*Interface*, section TAP). On the grade's final database (run
+g100-tap-1, commit `5e9060b`'s sources and scripts), the whole sign-off run
+g100-signoff-2 (`make signoff-100`, which `make signoff-2.0` runs) gives
+SIGNOFF PASS with no pending row, and every project check passes on the
+database (`make g100-project-checks`). Declaring release 2.0 also needs a
+whole `make signoff` on a clean checkout, with releases 1.0 and 1.1 passing
+on the current scripts, and the release run; neither has been run.
 
 ![The grade's routed chip: the same die, pad ring and macro places as release 1.x](doc/layout_g100.png)
 
-The picture is the grade's final database of run g100-eco-2 (`make g100-images`, copied to `doc/layout_g100.png`).
+The picture is the grade's final database of run g100-tap-1 (`make g100-images`, copied to `doc/layout_g100.png`).
 
 ## Targets and measured figures
 
@@ -113,30 +111,29 @@ same text).
 | Mutants, coverage, RTL match of the final netlist | 85% / 70%, 90% | 28 of 30, 17 of 20; coverage 3 of 3 items; 6 of 6 | rebuild-3, release-1.1 |
 | DRC, LVS | no marker, every pin and device | LVS 24 of 24 items; no counted DRC marker with all 863 of the kit's rules and density in rebuild-3, and with the release run's rules in release-1.1 (eco1-4's pSD.b marker beside `eco1_fanout_buf_0` is closed by the gap fill) | rebuild-3, release-1.1 |
 
-Release 2.0 (the 100 MHz grade), not signed off: figures of the grade's
-final database (run g100-eco-2, commit `750ca3e`) from sign-off without DRC
-and LVS (run g100-signoff-1, `--only`) and the project checks
-(`make g100-check-*`).
+Release 2.0 (the 100 MHz grade): figures of the grade's final database (run
+g100-tap-1, commit `5e9060b`) from its whole sign-off run g100-signoff-2 and
+the project checks (`make g100-project-checks`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, every mode, `clk` at 10.0 ns | slack at least 0 | met; worst +0.220 ns (`slot_buffer.read_bank` to `carrier_seq.carrier_loop[2]`) | g100-signoff-1 |
-| Hold, recovery, removal, every mode | at least 0 | met; worst hold +0.031 ns (`tms` into the TAP state register, fast corner) | g100-signoff-1 |
-| SRAM reads | slack at least 0 | +0.356 ns at worst (bank 0 macro 2 and bank 1 macro 3), with no delay cell in front of the read registers | `make g100-report-paths` on g100-eco-2 |
-| LLR port against `llr_clk` | 5 ns / 0 ns | setup +0.732 ns (slow), hold +0.278 ns (fast) | g100-signoff-1 |
-| Sample port, TAP | 9/2 ns of 20 ns, 40 ns | sample port setup +7.833, hold +1.062 ns; `tdo` +2.072 ns, TAP input hold +0.031 ns | g100-signoff-1 |
-| Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.784 / 0.469 ns, `smp_clk` 1.732 / 0.375 ns | `make g100-check-clock` on g100-eco-2 |
-| Cycles between carriers, slot latency | at most 1,250 and 17,500 | 1,193 and 14,618 | g100-signoff-1 |
-| Static IR drop at the virus power | 1.6% | VDD 0.369%, VSS 0.352% (119.4 mW on the virus run at 10 ns) | g100-signoff-1 |
-| Virus power against the workload, final netlist | at least 1.2 times | 1.358 (58.637 mW against 43.172 mW of core power, typical corner, extracted parasitics) | `make g100-check-power-ratio` on g100-eco-2 |
-| Memory BIST and bench runs on the final netlist | passes | 22 of 24 gate-level items; `test=mbist` passes; the marker run fails for the bench's fault | g100-signoff-1 |
-| Mutants, coverage | 85% / 70%, 90% | not measured: the marker run fails on the RTL (bench fault, `signoff/pending`) | g100-signoff-1 |
-| Scan shift | 20 chains | 20 of 20, the 49 spare flops on the chains | `make g100-check-scan` |
-| Spare cells | the plan's groups within reach | 49 groups, 931 cells; every control unit within 245 um of a spare mux; 24 spare muxes within 300 um of the sequencer | `make g100-check-floorplan-final` |
-| Die, utilization | 15.55 to 15.56 mm2 | 15.555 mm2, 53.9% of the core with macros | g100-signoff-1, floorplan check |
+| Setup at the slow corner, every mode, `clk` at 10.0 ns | slack at least 0 | met; worst +0.047 ns in `capture` (`mbist.enable_flop` to a read-done register), +0.381 ns in `func` (bank 0 macro 2's read) | g100-signoff-2 |
+| Hold, recovery, removal, every mode | at least 0 | met; worst hold +0.036 ns (`smp_rx.fifo_data[17]` to the sample FIFO, fast corner) | g100-signoff-2 |
+| SRAM reads | slack at least 0 | +0.381 ns at worst (bank 0 macro 2), with no delay cell in front of the read registers | g100-signoff-2, `make g100-report-paths` |
+| LLR port against `llr_clk` | 5 ns / 0 ns | setup +0.877 ns (slow), hold +0.282 ns (fast) | g100-signoff-2 |
+| Sample port, TAP | 9/2 ns of 20 ns, 40 ns | sample port setup +7.430, hold +1.089 ns; `tdo` +1.397 ns, TAP input hold +0.146 ns | g100-signoff-2 |
+| Clock insertion / skew, slow corner | 3.5 ns / 0.6 ns | `clk` 2.777 / 0.473 ns, `smp_clk` 1.805 / 0.407 ns | `make g100-check-clock` |
+| Cycles between carriers, slot latency | at most 1,250 and 17,500 | 1,193 and 14,618 | g100-signoff-2 |
+| Static IR drop at the virus power | 1.6% | VDD 0.37%, VSS 0.32% (119.94 mW on the virus run at 10 ns) | g100-signoff-2 |
+| Virus power against the workload, final netlist | at least 1.2 times | 1.354 (59.189 mW against 43.718 mW of core power, typical corner, extracted parasitics) | `make g100-check-power-ratio` |
+| Memory BIST and bench runs on the final netlist | passes | 24 of 24 gate-level items, `test=mbist` and the TAP's update edges among them | g100-signoff-2 |
+| Mutants, coverage | 85% / 70%, 90% | 28 of 30, 17 of 20; coverage 3 of 3 items | g100-signoff-2 |
+| Scan shift | 20 chains | 20 of 20, the 48 spare flops on the chains | `make g100-check-scan` |
+| Spare cells | the plan's groups within reach | 48 groups, 912 cells; every control unit within 246 um of a spare mux; 24 spare muxes within 300 um of the sequencer | `make g100-check-floorplan-final` |
+| Die, utilization | 15.55 to 15.56 mm2 | 15.555 mm2, 53.9% of the core with macros | g100-signoff-2, floorplan check |
 | Signal layers, TopMetal2 spacing | Metal1 to Metal5; TM2.bR | met | `make g100-check-layers`, `g100-check-tm2` |
-| Antennas, routing, equivalence, RTL match | no violation; proved | pass | g100-signoff-1 |
-| DRC, LVS | no marker, every pin and device | not run | |
+| Antennas, routing, equivalence, RTL match, crossings | no violation; proved | pass | g100-signoff-2 |
+| DRC, LVS | no marker, every pin and device | no DRC marker with every rule of the kit and density; LVS 24 of 24 items | g100-signoff-2 |
 
 The bench figures come from the sign-off's bench and goals checks: the
 longest gap between carriers with LLRs (1,196) is the workload run's, the
@@ -300,39 +297,34 @@ Closed:
   `da0d1f0` and its ECO rounds again on `750ca3e`, whose scripts built the
   grade's database (run g4-rebuild-2), give final netlists and databases
   byte-equal to rebuild-3's and GDS equal in content.
-- The grade's layout at 10.0 ns (runs g100-place-1 to g100-eco-2): register
-  to register +0.926 ns at placement, +0.724 ns after the tree and
-  +0.220 ns at sign-off, so no RTL change; the SRAM clocks tapped nearer
-  the pad through their own repeaters, so the reads close (+0.356 ns at
-  worst on the extraction) with no delay in front of the read registers,
-  and `clk`'s insertion and skew are 2.784 and 0.469 ns (run g100-eco-2;
-  the first attempt, g100-eco-1, had 3.892 and 1.724 ns); the LLR port with
-  its tap on the leaf next to its pad, a `sg13g2_buf_16` in front of every
-  pad and three delay cells a data pad (sign-off: +0.732 ns setup at the
-  slow corner, +0.278 ns hold at the fast corner); spare groups with six
-  muxes, a diode and a scan flop on the chains, every control unit within
-  245 um of a spare mux.
-- On that database, every sign-off check that the bench does not decide,
-  but DRC and LVS (run g100-signoff-1, `runs/timing-g100-signoff-1.rst`),
-  and the project checks for clock insertion and skew, scan shift, reset
-  X-check, signal layers, TopMetal2 spacing, the final floorplan and the
-  power ratio (1.358).
+- The TAP's updates on the falling edge of `tck` and one register for the
+  `EXTEST` select (`grade100/rtl.patch`), with the bench's checks of the
+  pads 5 ns after the falling edge in Update-IR and Update-DR and with
+  `tck` stopped in Test-Logic-Reset (`grade100/tb.patch`; all seven fail on
+  release 1.1's TAP), and the marker run's `MBIST` figure from the
+  specification. The grade's pending rows for the marker run are gone.
+- The grade's layout at 10.0 ns, laid out once more from synthesis with the
+  mend (run g100-tap-1; the flow settings of runs g100-place-1 to
+  g100-eco-2 unchanged): register to register +1.227 ns after the tree, so
+  no pipeline change; the SRAM clocks tapped nearer the pad, so the reads
+  close (+0.381 ns at worst) with no delay in front of the read registers;
+  `clk`'s insertion and skew 2.777 and 0.473 ns; the LLR port with its tap
+  on the leaf next to its pad, a `sg13g2_buf_16` in front of every pad and
+  three delay cells a data pad (+0.877 ns setup at the slow corner,
+  +0.282 ns hold at the fast corner); spare groups with six muxes, a diode
+  and a scan flop on the chains, every control unit within 246 um of a
+  spare mux.
+- Sign-off of that database: SIGNOFF PASS in run g100-signoff-2
+  (`runs/timing-g100-signoff-2.rst`, figures recorded in
+  `runs/signoff.csv`), and every project check.
 
 Open:
-- `camborne_demod_100:bench:run/test=marker`: the locked bench plans MBIST
-  to act 9.5 `clk` cycles after Update-IR, a figure measured at 11.428 ns;
-  at 10.0 ns the TAP's request, set half a `tck` period after Update-IR,
-  acts one cycle later, and the marker run fails (`grade100/README.rst`).
-  The same run fails `gatesim` (synthesised and final netlist), and
-  because coverage and mutants are measured over every run, `coverage` and
-  `mutants` end in error; four more rows in `signoff/pending` say so. The
-  bench is locked for this grade, so these rows stand until the bench
-  changes, and release 2.0 cannot be declared with it.
-- DRC and LVS of the grade's GDS, and a whole `make signoff-2.0` run (and
-  `make signoff-1.0` and `signoff-1.1` on the current scripts): not yet
+- Release 2.0 is not declared: a whole `make signoff` on a clean checkout,
+  with `make signoff-1.0` and `signoff-1.1` on the current scripts, and the
+  release run `signoff run signoff/camborne_demod_100.toml --release` have
+  not been run.
+- Review rows G1 to G5 (`doc/design_review.rst`) stay open for that whole
   run.
-- Review rows G1 to G5 (`doc/design_review.rst`) stay open until a whole
-  sign-off run gives their figures.
 
 Where each check of the grade runs:
 
@@ -389,7 +381,11 @@ The RTL was frozen at the RTL of commit `4d93e61`. One change followed, with
 its reason in the commit: each lane registers its own copy of the carrier's
 modulation code (commit `176530c`, for signoff-4's worst setup path). From
 here an RTL change needs a reason from a report, a review row or a failing
-test, written in its commit.
+test, written in its commit. Release 2.0 adds one, a patch on release 1.1's
+copy: the TAP's instruction, mode registers, input hold and update stages
+load on the falling edge of `tck` in their state, and one register selects
+`EXTEST` (`grade100/rtl.patch`, for the tap run's checks of IEEE 1149.1's
+update edges in `grade100/tb.patch`, which fail on release 1.1's TAP).
 Coverage (90% of lines and branches) runs in CI.
 
 ## Building and testing

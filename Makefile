@@ -196,7 +196,8 @@ HANDOFF_MODES = func mbist shift capture
 HANDOFF_RUN ?= $(notdir $(FLOW_PATH))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/camborne_demod,.gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt)
-# and release 1.1's views (eco1-views below) and release 2.0's (g100-handoff below)
+# and release 1.1's views (eco1-views below) and release 2.0's (g100-handoff below); the hand-off's views are release
+# 2.0's alone (make handoff)
 VIEWS_ECO1 ?= 1
 VIEWS_G100 ?= 1
 views: $(HANDOFF)/manifest.txt $(if $(VIEWS_ECO1),eco1-views) $(if $(VIEWS_G100),g100-handoff)
@@ -296,10 +297,9 @@ project-checks: $(PROJECT_CHECKS)
 # and side by side on a 48 GB machine one was killed for want of memory. The project's own checks run on both
 # databases whatever the verdicts. A whole run records its figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-# Each release has a target of its own (signoff-1.0, signoff-1.1, signoff-2.0 below), since the three take longer than
-# one working session on this machine; this one runs them in turn.
-signoff:
-	$(MAKE) -j1 -k signoff-1.0 signoff-1.1 signoff-2.0 NUM_CORES=$(NUM_CORES)
+# The hand-off is release 2.0, the 100 MHz grade (signoff-2.0 below). Releases 1.0 and 1.1 are withdrawn: their
+# targets (signoff-1.0, signoff-1.1) stay for their records and are not part of this one.
+signoff: signoff-2.0
 
 signoff-release: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/camborne_demod.toml $(SIGNOFF_FLAGS) > build/signoff_camborne_demod.log 2>&1; \
@@ -436,7 +436,7 @@ eco1-views: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/scan_chains.txt
 # flow settings and period (make g100-final, g100-project-checks, g100-views and so on).
 G100_DIR = build/g100
 G100_PERIOD_NS = 10.0
-# the grade's runs are pinned to seven threads, so that they repeat exactly and run beside a release 1.x build at eight
+# the grade's runs are pinned to seven threads, so that they repeat exactly
 G100_CORES = 7
 G100_PATCHES = $(sort $(wildcard grade100/*.patch))
 G100_HANDOFF_RUN ?= g100
@@ -459,9 +459,11 @@ g100-%: $(G100_DIR)/src/patched FORCE
 	$(G100_MAKE) $*
 
 # release 2.0's hand-off views in build/g100/handoff, with a manifest that names G100_HANDOFF_RUN
-.PHONY: g100-handoff
+.PHONY: g100-handoff handoff
 g100-handoff: $(G100_DIR)/src/patched
 	$(G100_MAKE) views
+
+handoff: g100-handoff
 
 # sign-off of the grade, and of each release with its project checks, one configuration a target
 .PHONY: signoff-100 signoff-1.0 signoff-1.1 signoff-2.0

@@ -289,8 +289,7 @@ the first transfer of the carrier after it, however full the LLR FIFO is,
 and this holds for carrier 0, for carrier 11 and for any run of reserved
 carriers up to all twelve. The sequencer skips a reserved carrier only once
 every LLR of the carriers before it has been sent, and the marker leaves two
-``clk`` cycles after the skip. Release 1.0 sends nothing for a reserved
-carrier, so its slots can end fewer than twelve carriers on the port.
+``clk`` cycles after the skip.
 
 There is no back-pressure. The receiver captures on the rising edge of
 ``llr_clk``; the outputs change after that edge and are stable for the next
@@ -376,8 +375,7 @@ Addr    Name             Access  Reset   Fields
 0x06    ``BIST``         RO      0x0000  [9:0] macro failed, [14] done, [15] running
 ======  ===============  ======  ======  ============================================================
 
-Other addresses read 0 and ignore writes. Unused bits read 0. ``ID`` reads
-0xCD01 in release 1.0.
+Other addresses read 0 and ignore writes. Unused bits read 0.
 
 ``STATUS`` bits are set by the hardware and cleared by writing 1. A set and a
 clear of one bit in the same cycle leave it set.
@@ -517,7 +515,7 @@ Instruction    Code      Data register
 
 Other codes select the bypass register. The instruction register captures
 0001. ``IDCODE`` is 0x2CD3D001 (version 2, part 0xCD3D, manufacturer field 0
-to be assigned). Release 1.0 gives version 1, 0x1CD3D001. The ``MBIST`` register captures {running, done, failed[9:0]}
+to be assigned). The ``MBIST`` register captures {running, done, failed[9:0]}
 with failed[0] nearest ``tdo``.
 
 ``test_mode`` stays set after ``SCAN_MODE`` until a TAP reset or ``rst_n``.
@@ -539,11 +537,7 @@ IEEE 1149.1 requires. In Test-Logic-Reset ``IDCODE`` is in force from the
 first falling edge, so the core has its pins back even if ``tck`` then stops.
 One register selects ``EXTEST`` for every pad and core input, so a pin never
 leaves the core while ``SAMPLE`` is loaded or left, and ``SAMPLE`` can be used
-while slots stream. Releases 1.0 and 1.1 make each of these changes on the
-rising edge that leaves the state, half a ``tck`` period late, and in
-Test-Logic-Reset only on the second rising edge there. They decode
-``EXTEST`` from the instruction bits, so on those releases a pin may carry
-its update stage for a moment while ``SAMPLE`` is loaded or left.
+while slots stream.
 
 Test mode
 ---------

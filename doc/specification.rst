@@ -735,12 +735,14 @@ estimates.
 The 100 MHz grade (release 2.0)
 -------------------------------
 
-Release 2.0 is a second speed grade: release 1.1's function (with ECO 1's
-reserved-carrier marker), laid out again and closed with ``clk`` and
+Release 2.0 is the chip that is handed over: release 1.1's function (with
+ECO 1's reserved-carrier marker), laid out again and closed with ``clk`` and
 ``llr_clk`` at 10.0 ns (100 MHz), with the TAP's updates on the falling edge
-of ``tck``. It is pin-for-pin and package compatible with release 1.x.
-``ID`` (0xCD02) and the IDCODE version (2) are release 1.1's, and the part
-marking tells the grades apart.
+of ``tck``. It keeps release 1.x's die, pad ring, pinout and package, and
+``ID`` (0xCD02) and the IDCODE version (2) of release 1.1. It replaces
+releases 1.0 and 1.1, which are withdrawn. Every constraint is a fixed
+budget in ns or one ``clk`` period, so timing closed at 10.0 ns also holds at
+the line card's 87.5 MHz.
 
 Targets
 ~~~~~~~
@@ -764,11 +766,10 @@ TAP
   (``grade100/rtl.patch``). The instruction register, ``test_mode``, the
   memory test request, the ``EXTEST`` input hold and the boundary update
   stages load on the falling edge of ``tck`` in Update-IR, Update-DR,
-  Capture-DR and Test-Logic-Reset, as IEEE 1149.1 requires, where release
-  1.x loads them on the rising edge that leaves the state. A register of its
-  own, loaded with the instruction, selects ``EXTEST`` at every output pad
-  and core input, in place of a decode of the four instruction bits that
-  could pass through the ``EXTEST`` code while ``SAMPLE`` was loaded. The
+  Capture-DR and Test-Logic-Reset, as IEEE 1149.1 requires. A register of
+  its own, loaded with the instruction, selects ``EXTEST`` at every output
+  pad and core input, so no decode of the four instruction bits can pass
+  through the ``EXTEST`` code while ``SAMPLE`` is loaded. The
   falling-edge registers take their data from the controller half a
   ``tck`` period after it changes, and the constraints need no change.
 
@@ -821,7 +822,7 @@ Clock tree
     see the same edge, and three ``sg13g2_dlygate4sd3_1`` delay cells in
     front of each data pad's driver make the data change after ``llr_clk``
     at the pins. The window and its margins at both corners are derived in
-    the integration notes (LLR port timing, release 2.0).
+    the integration notes (LLR port timing).
 
   The balancing cells are sized on the stage's estimate, and the extraction
   of the routed layout spreads the tree wider. The last ECO round therefore
@@ -862,7 +863,4 @@ falling ``tck`` edge in Update-IR and Update-DR, and the pads back on the
 core with ``tck`` stopped in Test-Logic-Reset. The marker run plans each
 ``MBIST`` load from the fifth rising ``clk`` edge after the falling ``tck``
 edge in Update-IR (*Interface*, section Memory test), 5.5 cycles to the
-first capture edge that sees no transfer at any period. Release 1.1's bench
-counts the same five edges from the rising ``tck`` edge that leaves
-Update-IR, 9.5 cycles at 11.428 ns, which is where release 1.1's TAP
-requested the test.
+first capture edge that sees no transfer at any period.

@@ -42,9 +42,8 @@ action, the marker leaves whole or not at all, ``ID`` and IDCODE are read in
 the first cycle after the reset ends, and the next slot leaves in full. The
 sweep places each reset's action half a cycle before a ``clk`` edge, from
 the specification's synchronizer depths for ``rst_n`` and ``CTRL``, and for
-``MBIST`` 9.5 cycles from the falling ``tck`` edge of Update-IR: the
-specification's five ``clk`` edges, counted from the rising ``tck`` edge that
-leaves Update-IR 50 ns later, which holds at 11.428 ns only.
+``MBIST`` from the falling ``tck`` edge of Update-IR (``grade100/tb.patch``
+gives the figure).
 
 The twelve runs took 29.3 s together on the RTL under a loaded machine. The
 bench passes on the synthesized and final netlists in sign-off's gate-level
@@ -55,7 +54,9 @@ clears the output registers on the same edge; the README lists it.
 Where the checks run
 --------------------
 
-CI runs the ECO configuration's lock, design and bench groups on the
-patched copy. Its mutants and coverage, with every other check, run in the
-whole run of ``signoff/camborne_demod_eco1.toml`` that ``make signoff``
-starts beside release 1.0's.
+Release 1.1 is withdrawn, and release 2.0 is built from this folder's
+patched copy with its own patches (``grade100/``). The RTL, model and bench
+patches are therefore part of every build. ``eco1.tcl``, ``eco1_final.tcl``
+and the configuration ``signoff/camborne_demod_eco1.toml`` are not: neither
+``make signoff`` nor CI runs them. They build and sign release 1.1's
+database at commit ``e21f9dd`` (``make signoff-1.1`` there).

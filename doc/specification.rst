@@ -863,4 +863,6 @@ falling ``tck`` edge in Update-IR and Update-DR, and the pads back on the
 core with ``tck`` stopped in Test-Logic-Reset. The marker run plans each
 ``MBIST`` load from the fifth rising ``clk`` edge after the falling ``tck``
 edge in Update-IR (*Interface*, section Memory test), 5.5 cycles to the
-first capture edge that sees no transfer at any period.
+first capture edge that sees no transfer at any period, and checks that
+stop to the cycle in three 64-QAM carriers, where the LLR port is busy in
+nearly every cycle.

@@ -148,8 +148,8 @@ folder and sign-off configuration (`make signoff-1.0`,
 `signoff/camborne_demod.toml`), and ECO 1's stage scripts and configuration
 (`eco/eco1.tcl`, `eco/eco1_final.tcl`, `make signoff-1.1`,
 `signoff/camborne_demod_eco1.toml`). They build and sign the two databases at
-commit `e21f9dd`, where `make signoff` ran both (runs rebuild-1 to rebuild-3
-in `runs/`). Their configurations keep the crossing rows of their own TAP,
+commit `e21f9dd` (release run release-1.1 there; `make signoff` of both in
+run rebuild-3 at `7ca0fa6`, whose scripts and sources are the same). Their configurations keep the crossing rows of their own TAP,
 which name its decode.
 
 ## RTL freeze

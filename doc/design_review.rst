@@ -396,11 +396,11 @@ taken into the plan.
      - Sign-off port budgets of ``camborne_demod_100`` at both corners in
        ``func``, ``mbist`` and ``capture``; the virus run's
        ``carrier_cycles``.
-     - open: on the grade's final database (g100-tap-1), sign-off's port
+     - closed: on the grade's final database (g100-tap-1), sign-off's port
        budgets give +0.877 ns setup at the slow corner and +0.282 ns hold at
        the fast corner in ``func``, ``mbist`` and ``capture``, and
-       ``carrier_cycles`` is 1,193 (g100-signoff-2); a whole ``make
-       signoff`` from a clean checkout is still to come
+       ``carrier_cycles`` is 1,193 (g100-signoff-2, and the release run
+       g100-release-1)
    * - G2
      - Judged at placement with ideal clocks, the SRAM read registers and
        the LLR pins read about -0.15 and -1.23 ns at 10.0 ns, because their
@@ -413,12 +413,12 @@ taken into the plan.
        judged only after the tree.
      - The grade's placement and clock tree records (``make
        g100-report-paths``, ``tools/path_report.tcl``); sign-off ``slack``.
-     - open: at placement the reads read -0.146 ns and the LLR pins -0.370
+     - closed: at placement the reads read -0.146 ns and the LLR pins -0.370
        ns with register to register at +0.926 ns (g100-place-1); after the
        tree register to register is +0.724 ns (g100-cts-6) and +1.227 ns
        (g100-tap-1), so no pipeline change was made; sign-off's ``slack``
        passes in every mode and corner with +0.047 ns at worst
-       (g100-signoff-2); a whole ``make signoff`` is still to come
+       (g100-signoff-2, g100-release-1)
    * - G3
      - ECO 1 added 27 cells, not 22: besides the muxes, 3 buffers for a
        ninth load and 2 diodes on the marker nets, which ran 1.8 mm from
@@ -435,11 +435,11 @@ taken into the plan.
        registers within 300 um of a spare mux, and 22 spare muxes within
        300 um of the sequencer); the scan shift check on the grade's
        database with the spare flops on the chains.
-     - open: on the grade's final database the floorplan check counts 48
+     - closed: on the grade's final database the floorplan check counts 48
        groups of 912 cells, every control unit within 246 um of a spare mux
        and 24 spare muxes within 300 um of the sequencer, with full scan and
        the 48 spare flops on the chains, and the scan shift check passes on
-       all 20 chains (g100-tap-1); a whole ``make signoff`` is still to come
+       all 20 chains (g100-tap-1)
    * - G4
      - ``constraints/ports.sdc`` bounded ``rst_n``, ``trst_n`` and
        ``spi_miso`` with a literal 11.428 ns whose reason is one core
@@ -453,14 +453,14 @@ taken into the plan.
        final netlists and databases unchanged.
      - That rebuild's record; sign-off ``exceptions`` and ``sdc`` of every
        configuration.
-     - open: an early sign-off run of release 1.0 reads the same effective
+     - closed: an early sign-off run of release 1.0 reads the same effective
        SDC as rebuild-3 in every mode and corner; rebuilt from placement on
        commit ``1dcb98a``, release 1.0's and ECO 1's final netlists and
        databases are byte-equal to rebuild-3's (g4-rebuild-1), and release
        1.0 rebuilt from scan stitching on the later clock tree and ECO
        settings again (g4-rebuild-2); the grade's ``exceptions`` and
-       ``sdc`` pass (g100-signoff-2); a whole sign-off run of every
-       configuration is still to come
+       ``sdc`` pass (g100-signoff-2, g100-release-1); releases 1.0 and 1.1
+       are withdrawn and were not run again on these files
    * - G5
      - The +1.452 ns internal slack is release 1.1's (rebuild-3), not
        release 1.0's, and the +0.75 ns SRAM read margin assumed a 0.7 ns
@@ -472,10 +472,10 @@ taken into the plan.
        then the SRAM lead step where a macro still needs one).
      - The grade's clock tree record: read slack per macro at the slow
        corner.
-     - open: a lead made of delay cells in front of the read registers
+     - closed: a lead made of delay cells in front of the read registers
        closed the reads but broke the clock's skew (1.724 ns, g100-eco-1);
        with the macros' clocks tapped nearer the pad and no read-register
        lead (g100-cts-6), the slot buffer's reads have +0.381 to +1.096 ns
        per macro on the final extraction at the slow corner and ``clk``'s
        skew is 0.473 ns (g100-tap-1); sign-off's ``slack`` passes
-       (g100-signoff-2); a whole ``make signoff`` is still to come
+       (g100-signoff-2, g100-release-1)

@@ -438,7 +438,13 @@ The timing models hold no arc from ``clk`` to ``llr_clk``. Because
 against itself, and OpenSTA warns on those two arcs when it reads a model
 (STA-1212). The LLR data arcs count from ``clk``. Board-level timing of the
 LLR port against ``llr_clk`` therefore rests on sign-off's figures above and
-not on the models.
+not on the models. Two writes of the views from the same final database
+(the views of commit ``093f219`` and those of the clean rebuild in run
+g100-release-1) gave the same LEF, netlist, SDC and chain list byte for
+byte, SPEF that differ only in the date line, and GDS of the same layout.
+Their Liberty views hold the same arcs in another order, except the two
+``llr_clk`` arcs, whose values differ between the writes (at the typical
+corner's first load, a ``cell_fall`` of 0.127 against 0.988 ns).
 
 What was run and what was not
 -----------------------------
@@ -447,6 +453,8 @@ What was run and what was not
 Item                                             Result on the final layout of run g100-tap-1
 ===============================================  =====================================================
 sign-off, every check                            SIGNOFF PASS (run g100-signoff-2)
+release run, with the release bars               SIGNOFF PASS (run g100-release-1, every recorded
+                                                 figure matched)
 timing excerpts                                  *Timing of run g100-signoff-2*
 static IR drop at the virus power (estimate)     ``VDD`` 4.49 mV (0.374%), ``VSS`` 3.83 mV (0.319%),
                                                  with ``clk`` at 100 MHz

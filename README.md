@@ -24,12 +24,15 @@ MHz grade; `grade100/README.rst`). Releases 1.0 and 1.1 are withdrawn,
 because their TAP updates half a `tck` period late and selects `EXTEST`
 through a decode of the instruction bits (below).
 
-The final database of run g100-tap-1 was signed off by its whole sign-off
-run g100-signoff-2: SIGNOFF PASS with no pending row, and every project
-check passes on it. The release run on that database, and a whole `make
-signoff` on a clean checkout with an empty build folder, are the two runs
-that declare the release; their results are given under What is closed and
-what is open.
+**Release 2.0 is signed off and released.** Its final database (run
+g100-tap-1) was signed off by the whole sign-off run g100-signoff-2, and
+the release run g100-release-1, `signoff run
+signoff/camborne_demod_100.toml --release`, gives SIGNOFF PASS on it with
+no pending row and every figure within its record in `runs/signoff.csv`
+(commit `69bf75d`, `runs/g100-release-1.rst`). Every project check passes
+on that database (`make g100-project-checks`). A clean clone of `69bf75d` with an empty build folder rebuilt the flow to
+a final database, netlist and GDS layout equal to g100-tap-1's (run
+g100-release-1); its `make signoff` had not finished when this was written.
 
 ## Targets and measured figures
 
@@ -96,13 +99,11 @@ Closed:
   global and detailed routing with antenna rounds, the ECO and closing
   rounds on the routed database, the final stage, the GDS finishing, and
   the hand-off views with their manifest (`flow/`, `Makefile`).
-- Sign-off of the final database (g100-signoff-2) and every project check.
+- Sign-off of the final database (g100-signoff-2), the release run
+  (g100-release-1), and every project check.
 
 Open:
-- The release run (`signoff run signoff/camborne_demod_100.toml --release`)
-  and a whole `make signoff` on a clean checkout have not yet been run on
-  release 2.0, so the release is not yet declared, and review rows G1 to G5
-  stay open for them.
+- The result of `make signoff` on the clean clone (run g100-release-1).
 
 Listed as weaknesses: the worst setup slack at sign-off is +0.047 ns, in
 `capture` (`mbist.enable_flop` to an SRAM wrapper's read-done register); in

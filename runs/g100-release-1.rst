@@ -99,7 +99,37 @@ which redid no stage, and ``make signoff SIGNOFF_FLAGS=--release`` was
 started there at 18:34 UTC; ``make handoff`` beside it wrote the fourteen
 views at 18:36 (manifest: run g100-release-1 at ``69bf75d``, clean).
 
-SIGNOFF_REBUILD_PLACEHOLDER
+``make signoff`` there ran the release run and then ``make
+g100-project-checks``, and ended with exit 0 at 19:47 UTC (1 h 13 min):
+
+::
+
+  PASS  bench        17 of 17 items passed, 59 s
+  PASS  gatesim      24 of 24 items passed, 1170 s
+  PASS  drc          3 of 3 items passed, 2714 s
+  PASS  lvs          24 of 24 items passed, 3003 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS camborne_demod_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  ok   clk     registers  5003  insertion 2.777 ns (limit 3.5)  skew 0.473 ns (limit 0.6)  earliest 2.085 ns
+  ok   smp_clk registers   384  insertion 1.805 ns (limit 3.5)  skew 0.407 ns (limit 0.6)  earliest 1.265 ns
+  SCAN PASS
+  XCHECK PASS
+  TM2_SPACING PASS
+  ratio 1.354 (limit 1.2)
+  SIGNAL_LAYERS PASS
+
+The floorplan check again counts 48 spare groups of 912 cells, full scan
+with the 48 spare flops, every control unit within 246 um of a spare mux
+and 24 spare muxes within 300 um of the sequencer. The figures equal those
+of g100-signoff-2 and of the release run above.
+
+The fourteen views of this clone against those written from the same
+database at commit ``093f219``: LEF, netlist, the four SDC files and the
+chain list equal byte for byte, the SPEF files but for the date line, the
+GDS the same layout by ``strmcmp``. The Liberty views hold the same arcs in
+another order, and the two ``llr_clk`` arcs of each differ in value (typical
+corner, first load: ``cell_fall`` 0.127 against 0.988 ns), so
+``write_timing_model`` does not repeat those two arcs.
 
 CI
 --

@@ -54,3 +54,5 @@ g100-tap-1-grt,global route (grade with the TAP mend),0.110,0.000,0.029,0,,50419
 g100-tap-1-route,detailed route (grade with the TAP mend),,,,0,0,,,g100-tap-1.rst
 g100-tap-1-final,ECO and closing rounds and final (grade with the TAP mend; clk insertion 2.777 and skew 0.473 ns on the final extraction),0.385,0.000,0.039,0,,5047361,,g100-tap-1.rst
 g100-signoff-2,whole sign-off of the grade with the TAP mend (SIGNOFF PASS; 29 passed),0.047,,0.036,,0,927930,90314,g100-signoff-2.rst
+g100-release-1,release run on g100-tap-1's database with the busy-port bench (SIGNOFF PASS; 30 passed),0.047,,0.036,,0,927930,90314,g100-release-1.rst
+g100-release-1-rebuild,clean clone rebuilt to GDS and make signoff with the release bars (SIGNOFF PASS; 30 passed; final database equal to g100-tap-1's),0.047,,0.036,0,0,927930,90314,g100-release-1.rst

@@ -30,15 +30,21 @@ the release run g100-release-1, `signoff run
 signoff/camborne_demod_100.toml --release`, gives SIGNOFF PASS on it with
 no pending row and every figure within its record in `runs/signoff.csv`
 (commit `69bf75d`, `runs/g100-release-1.rst`). Every project check passes
-on that database (`make g100-project-checks`). A clean clone of `69bf75d` with an empty build folder rebuilt the flow to
-a final database, netlist and GDS layout equal to g100-tap-1's (run
-g100-release-1); its `make signoff` had not finished when this was written.
+on that database (`make g100-project-checks`). A clean clone with an empty build folder rebuilt a final database and
+netlist equal to g100-tap-1's byte for byte and the same GDS layout, and
+`make signoff SIGNOFF_FLAGS=--release` there (commit `69bf75d`) gave
+SIGNOFF PASS with every project check passing (`runs/g100-release-1.rst`).
+A whole `make signoff` from an empty build folder took 3 h 11 min of flow
+at seven threads and 1 h 13 min of sign-off and project checks on this
+machine, beside other runs.
 
 ## Targets and measured figures
 
 Figures of the final database of run g100-tap-1, from its whole sign-off
 run g100-signoff-2 (`make signoff-100`, commit `093f219`'s scripts and
-sources) and the project checks (`make g100-project-checks`).
+sources) and the project checks (`make g100-project-checks`). The release
+run g100-release-1 and the clean rebuild's `make signoff` gave the same
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -98,12 +104,13 @@ Closed:
   tree with the SRAM clock taps, the LLR port's leaf tap and delay cells,
   global and detailed routing with antenna rounds, the ECO and closing
   rounds on the routed database, the final stage, the GDS finishing, and
-  the hand-off views with their manifest (`flow/`, `Makefile`).
+  the hand-off views with their manifest (`flow/`, `Makefile`); `make
+  handoff` wrote all fourteen views in the clean clone of g100-release-1.
 - Sign-off of the final database (g100-signoff-2), the release run
+  (g100-release-1), `make signoff` on a clean checkout with the release bars
   (g100-release-1), and every project check.
 
-Open:
-- The result of `make signoff` on the clean clone (run g100-release-1).
+Open: no target and no check. `signoff/pending` is empty.
 
 Listed as weaknesses: the worst setup slack at sign-off is +0.047 ns, in
 `capture` (`mbist.enable_flop` to an SRAM wrapper's read-done register); in

@@ -20,9 +20,8 @@ reserved-carrier marker (`ID` 0xCD02, IDCODE 0x2CD3D001), closed with `clk`
 and `llr_clk` at 10.0 ns (100 MHz) and so also at the line card's 87.5 MHz,
 with the TAP's updates on the falling edge of `tck` and one register for the
 `EXTEST` select, as IEEE 1149.1 requires (*Specification*, section The 100
-MHz grade; `grade100/README.rst`). Releases 1.0 and 1.1 are withdrawn,
-because their TAP updates half a `tck` period late and selects `EXTEST`
-through a decode of the instruction bits (below).
+MHz grade; `grade100/README.rst`). It replaces releases 1.0 and 1.1,
+which are withdrawn (below).
 
 **Release 2.0 is signed off and released.** Its final database (run
 g100-tap-1) was signed off by the whole sign-off run g100-signoff-2, and

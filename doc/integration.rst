@@ -46,40 +46,25 @@ core ``VDD`` and six core ``VSS`` pads feed only the core and must all be
 connected, because the IR-drop sign-off assumes all twelve. The four I/O
 supply pairs feed the pad ring.
 
-Pinout
-------
-
-The chip has 89 pads. The sample port (22 pads) is on the west side, the LLR
-port (35 pads, ``llr_clk`` in the middle of the group) on the east side, and
-``smp_clk`` (west end), ``clk`` (centre), ``rst_n``, the SPI port and the TAP
-on the south side. The north side carries core supply pads only. The pad
-name, signal, side, position, pad cell, bond-pad centre, direction and supply
-domain of every pad are given in *Pinout*, which is generated from the layout
-database.
-
-The input pads have no pull resistors, so every input must be driven. The six
-core ``VDD`` and six core ``VSS`` pads feed only the core and must all be
-connected, because the IR-drop sign-off assumes all twelve. The four I/O
-supply pairs feed the pad ring.
-
 Clocks
 ------
 
-===========  ====================  ==========================================
-Clock        Frequency             Source
-===========  ====================  ==========================================
-``clk``      100 MHz at most       board oscillator or clock buffer
-``smp_clk``  50 MHz (20 ns)        front-end FPGA, forwarded with the samples
-``tck``      10 MHz at most        tester or board TAP controller
-``llr_clk``  as ``clk``, output    ``clk`` forwarded to the decoder
-===========  ====================  ==========================================
+===========  ==========================================  ==========================================
+Clock        Frequency                                   Source
+===========  ==========================================  ==========================================
+``clk``      87.5 to 100 MHz (period 10.0 to 11.428 ns)  board oscillator or clock buffer
+``smp_clk``  50 MHz (20 ns)                              front-end FPGA, forwarded with the samples
+``tck``      10 MHz at most                              tester or board TAP controller
+``llr_clk``  as ``clk``, output                          ``clk`` forwarded to the decoder
+===========  ==========================================  ==========================================
 
-The chip is timed with ``clk`` at 10.0 ns. The line card's 87.5 MHz
-(11.428 ns) is within that: every constraint of the chip is either a fixed
-budget in ns or one ``clk`` period, so a longer period adds setup slack and
-leaves hold as it is. The throughput figures below are in ``clk`` cycles and
-hold at either frequency. The three input clocks are asynchronous to each
-other and may start in any order.
+The chip is timed with ``clk`` at 10.0 ns. Every constraint of the chip is
+either a fixed budget in ns or one ``clk`` period, so within the range a
+longer period adds setup slack and leaves hold as it is. Below 87.5 MHz the
+figures of the interface in ns that rest on the ``clk`` period, such as the
+delay of ``spi_miso`` after ``spi_sclk`` falls, no longer hold. The throughput
+figures below are in ``clk`` cycles and hold over the whole range. The three
+input clocks are asynchronous to each other and may start in any order.
 
 From the pad to any register the insertion delay of ``clk`` and ``smp_clk``
 must be at most 3.5 ns at the slow corner, with a skew of at most 0.6 ns,

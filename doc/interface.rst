@@ -10,10 +10,10 @@ floorplan, clocking and budgets are in the specification.
 Ports
 -----
 
-==================  =====  ===========  ============================================
+==================  =====  ===========  =======================================================
 Port                Dir    Clock        Function
-==================  =====  ===========  ============================================
-``clk``             in                  core clock, 87.5 MHz (period 11.428 ns)
+==================  =====  ===========  =======================================================
+``clk``             in                  core clock, 87.5 to 100 MHz (period 10.0 to 11.428 ns)
 ``rst_n``           in     async        chip reset, active low
 ``smp_clk``         in                  sample clock, 50 MHz
 ``smp_i[9:0]``      in     ``smp_clk``  in-phase sample, two's complement
@@ -33,7 +33,7 @@ Port                Dir    Clock        Function
 ``tdi``             in     ``tck``      test data in
 ``tdo``             out    ``tck``      test data out, high impedance when idle
 ``trst_n``          in     async        test reset, active low
-==================  =====  ===========  ============================================
+==================  =====  ===========  =======================================================
 
 All inputs are sampled on the rising edge of their clock. The three clocks are
 asynchronous to each other.
